@@ -1,0 +1,55 @@
+# Partition port budgets
+
+# Each entry gives the share of the clock period spent outside the
+# partition on that port: the input delay or output delay is this share
+# of the period, counted from the mean clock arrival at the registers.
+# Port patterns are matched in order and the first match wins.
+
+# Ordinary ports are registered at both ends of the wire. Outputs leave
+# a register, so the partition keeps 25% for clock-to-output and the
+# pin buffer. Inputs reach a register after the top's wire to the outer
+# schedulers, so both sides get half.
+set budget_default_output 0.75
+set budget_default_input 0.50
+
+# The three single-cycle paths that cross a partition boundary. Each
+# path's period is split between the levels as below (inside shares of
+# the source partition, the top, and the sink partition).
+#
+#   candidate:  tm_qsched cand_* 0.15 | top port selector and grant register 0.85
+#   link read:  top grant register 0.35 | tm_bufmgr decode, test mux, macro address 0.65
+#   head:       tm_bufmgr return_* 0.10 | top hazard tracker 0.45 | tm_qsched head_* 0.45
+#
+# The shares hold for the outer copies u_qsched0 and u_qsched3, whose
+# pins lie about 165 um from the port selector at the centre of the band.
+set budget_ports {
+    tm_qsched {
+        output cand_*   0.85
+        input  head_*   0.55
+    }
+    tm_bufmgr {
+        input  link_read_* 0.35
+        output return_*    0.90
+    }
+}
+
+# Share of the period outside the partition for PORT of LEVEL.
+proc budget_share {level direction port} {
+    global budget_ports budget_default_input budget_default_output
+    if {[dict exists $budget_ports $level]} {
+        foreach {kind pattern share} [dict get $budget_ports $level] {
+            if {$kind eq $direction && [string match $pattern $port]} {
+                return $share
+            }
+        }
+    }
+    if {$direction eq "input"} {
+        return $budget_default_input
+    }
+    return $budget_default_output
+}
+
+# Top-level port budgets, share of the period outside the slice.
+set budget_top_streams 0.40
+set budget_top_credits 0.55
+set budget_top_test 0.40

@@ -1,0 +1,54 @@
+# Settings shared by every level
+
+# REPO is set by flow.mk to the repository root.
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+export ABC_CLOCK_PERIOD_IN_PS = 1067
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Repair at the slow and fast corners, macros' typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Constraints: the level's SDC, read again after the clock tree
+export SIGNOFF_MODE ?= func
+export LEVEL_SDC = $(SDC_FILE)
+
+# Floorplan
+export FOOTPRINT_TCL = $(REPO)/flow/hooks/pins.tcl
+export MACRO_PLACEMENT_TCL = $(REPO)/flow/hooks/macros.tcl
+export POST_FLOORPLAN_TCL = $(REPO)/flow/hooks/floorplan.tcl
+export POST_PDN_TCL = $(REPO)/flow/hooks/post_pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TIE_SEPARATION = 0
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/hooks/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(REPO)/flow/hooks/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(REPO)/flow/hooks/post_place.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+export PRE_CTS_TCL = $(REPO)/flow/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(REPO)/flow/hooks/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER ?= M6
+export SKIP_REPORT_METRICS ?= 0

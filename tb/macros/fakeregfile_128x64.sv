@@ -1,0 +1,29 @@
+// Simulation model of fakeregfile_128x64
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  tm_regfile_model #(
+    .WORDS(128),
+    .ADDRESS_WIDTH(7)
+  ) u_array (
+    .rclk(rclk),
+    .ren_in(ren_in),
+    .raddr_in(raddr_in),
+    .rdata_out(rdata_out),
+    .wclk(wclk),
+    .wen_in(wen_in),
+    .waddr_in(waddr_in),
+    .wdata_in(wdata_in),
+    .wmask_in(wmask_in)
+  );
+
+endmodule

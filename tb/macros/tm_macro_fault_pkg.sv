@@ -1,0 +1,39 @@
+// Fault controls read by the macro models
+package tm_macro_fault_pkg;
+
+  // a macro is chosen when both strings occur in its instance path
+  string fault_scope = "";
+  string fault_name = "";
+
+  // stuck cells at one word, applied on every write
+  bit stuck_enable = 0;
+  int unsigned stuck_address = 0;
+  logic [63:0] stuck_mask = '0;
+  logic [63:0] stuck_value = '0;
+
+  // bits flipped in one stored word when it is next written
+  bit flip_enable = 0;
+  int unsigned flip_address = 0;
+  logic [63:0] flip_mask = '0;
+
+  // count of reads that met a write to the same word on the same edge
+  int unsigned collisions = 0;
+
+  function automatic bit contains(string path, string part);
+    int path_length;
+    int part_length;
+    path_length = path.len();
+    part_length = part.len();
+    if (part_length == 0) return 1'b1;
+    for (int index = 0; index + part_length <= path_length; index++) begin
+      if (path.substr(index, index + part_length - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit chosen(string path);
+    if (fault_scope.len() == 0 && fault_name.len() == 0) return 1'b0;
+    return contains(path, fault_scope) && contains(path, fault_name);
+  endfunction
+
+endpackage
