@@ -163,7 +163,7 @@ Cells of one queue leave in the order in which they were enqueued and accepted. 
 Egress credits
 ^^^^^^^^^^^^^^
 
-Each port has a credit counter, which starts at the port's credit limit (32 cells after reset). A grant of a cell to the port takes one credit, and each cycle with ``credit_return[p]`` at 1 gives one back. A port with no credit is not granted. Credit pulses during reset are ignored, and the MACs' credit logic is reset with the slice (see the integration notes).
+Each port has a credit counter, which starts at the port's credit limit (32 cells after reset). A grant of a cell to the port takes one credit, and each cycle with ``credit_return[p]`` at 1 gives one back. A port with no credit is not granted. The counter saturates at 511 and at -512. Credit pulses during reset are ignored, and the MACs' credit logic is reset with the slice (see the integration notes).
 
 Configuration packets
 ^^^^^^^^^^^^^^^^^^^^^
@@ -213,7 +213,7 @@ Configuration packets
      - Unknown target, opcode or address, or a write to a read-only register; nothing was written
    * - 63
      - write
-     - 1 for the response to a write
+     - 1 for the response to a write (opcode 1), 0 otherwise
 
 Every request gets exactly one response, in the order of the requests. The slice serves one request at a time: ``cfg_in_ready`` stays low from a request's transfer until its response has been transferred. A response is valid at most 48 cycles after its request while ``cfg_out_ready`` is 1.
 
@@ -311,7 +311,7 @@ Buffer manager (target 1)
      - 0
      - Result of local macro k = 6b + j, as BIST_RESULT of the sequencer with bit 0 at 0
 
-Link errors are counted whether or not the result was used. A counter holds at its maximum value.
+Link errors are counted on every link read, used or not, except a read that meets a write of the same word on the same edge. The memory returns unknown bits there, and the hazard tracker supplies the value. A counter holds at its maximum value.
 
 Queue scheduler (targets 4 to 7)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -447,7 +447,7 @@ A queue is eligible when it holds a cell whose head is known, it is not stopped,
 
 After granting a cell that does not end its packet, a scheduler offers only that queue until its end-of-packet cell is granted, whatever the tags, tokens and deficit. An uncorrectable link error on the queue releases the port.
 
-The port selector grants one port each cycle among ports with an offered cell, a positive credit counter and room in the dequeue output. A queue whose next head has just come back from link memory wins. Round-robin decides among the rest. A port is granted at most once in three cycles, and one backlogged queue is granted at most every five cycles.
+The port selector grants one port each cycle among ports with an offered cell, a positive credit counter and room in the dequeue output. A queue whose next head has just come back from link memory wins. Round-robin decides among the rest. A port is granted at most once in three cycles, and one backlogged queue is granted at most every five cycles. A port that is sending a packet of several cells therefore gets one cell every five cycles, which is more than three times the cell rate of a 100GbE port.
 
 The shaper refresh visits one queue of each port every two cycles, so each queue is visited exactly once in 128 cycles. A visit adds SHAPER_RATE to the tokens, up to SHAPER_BURST times 256, and adds QUANTUM times 64 to the deficit, up to QUANTUM times 64. A grant takes the cell's bytes from the tokens (unless the shaper is off) and from the deficit.
 
@@ -461,7 +461,7 @@ Reset
 
 ``rst_n`` is synchronous and active low. It must stay low for at least 8 cycles of ``clk``, with ``test_mode`` at 0. Every flip-flop of the slice is reset, except the read-data registers behind the memories and the scan observation flip-flops, which no output sees before they are loaded.
 
-After ``rst_n`` rises, a sweep of 128 cycles writes every memory. The schedulers write their tail and shaper words with the reset values above, and the buffer manager writes zero into every link word and loads each bank's free list with its 1,024 pointers. ``alloc_valid``, ``enq_ready``, ``deq_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` stay low while ``rst_n`` is low and until the sweep ends. All of them that have work are high again within 160 cycles after ``rst_n`` rises, and you may start any transfer in the first cycle in which its ready or valid is high.
+After ``rst_n`` rises, a sweep of 128 cycles writes every memory. The schedulers write their tail and shaper words with the reset values above, and the buffer manager writes zero into every link word and loads each bank's free list with its 1,024 pointers. ``alloc_valid``, ``enq_ready``, ``deq_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` are low from the first rising edge at which ``rst_n`` is low, and stay low until the sweep ends. All of them that have work are high again within 160 cycles after ``rst_n`` rises, and you may start any transfer in the first cycle in which its ready or valid is high.
 
 A reset clears every queue, counter, credit counter, result and configuration register. The slice has one clock domain for its functional logic, so there is no partial reset.
 
@@ -493,7 +493,7 @@ Where requests meet
    * - A configuration write to a queue that is being granted or refreshed
      - Configuration fields and counter fields are written with separate masks, so neither update is lost. A grant or refresh read issued after the write uses the new value.
    * - A configuration read of a counter that is being incremented
-     - The read returns a value that includes every event accepted before the request and none accepted after the response. An event in the same cycle may or may not be included.
+     - The read returns a value that includes every event accepted at least 8 cycles before the request's transfer and none accepted after the response. Events in between may or may not be included.
    * - A BIST start with traffic in flight
      - From the second cycle after the start packet's transfer, ``alloc_valid``, ``enq_ready`` and ``deq_valid`` are low, even if a transfer was waiting. The port selector and shaper refresh stop, and credits keep counting. Queued cells and pointers are lost. A reset must follow once the results are read.
    * - ``alloc_ready`` low

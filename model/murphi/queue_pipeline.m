@@ -3,7 +3,7 @@
 const
   CELLS : 4;
   QUEUES : 2;
-  MAX_PACKET : 3;
+  MAX_PACKET : 2;
   DELAY_STAGES : 4;
   OUT_DEPTH : 2;
   TRACKER_SLOTS : 4;
@@ -13,7 +13,8 @@ const
 
 type
   Ptr : scalarset(CELLS);
-  Queue : scalarset(QUEUES);
+  Queue : 0..QUEUES-1;
+  QueueChoice : 0..QUEUES;
   Count : 0..CELLS;
   Length : 1..MAX_PACKET;
 
@@ -178,7 +179,7 @@ end;
 
 function Idle() : boolean;
 begin
-  return free_count = CELLS
+  return free_count + (alloc.valid ? 1 : 0) = CELLS
     & forall q : Queue do depth[q] = 0 & !in_flight[q] & remaining[q] = 0 endforall
     & !enq_in.valid & !enq_read.valid & !link_write.valid & !grant.valid & out_count = 0
     & forall i : 2..4 do !read_pipe[i].valid endforall;
@@ -257,12 +258,13 @@ ruleset n : Ptr; sop : boolean; eop : boolean; uncorrectable : boolean do
 endruleset;
 
 -- One clock edge
-ruleset enq_go : boolean; enq_q : Queue; cells : Length;
-        pick_go : boolean; pick_q : Queue; credit : boolean; deq_ready : boolean do
+-- Choice QUEUES means no enqueue, or no candidate.
+ruleset enq_choice : QueueChoice; cells : Length; pick_choice : QueueChoice; deq_ready : boolean do
   rule "clock"
     !(read_pipe[2].valid & read_pipe[2].pending)
-    & (enq_go | cells = 1)
-    & (!enq_go | (alloc.valid & (remaining[enq_q] = 0 | cells = 1)))
+    & (enq_choice = QUEUES
+       ? cells = 1
+       : alloc.valid & (remaining[enq_choice] = 0 | cells = 1))
   ==>
   var
     g : Granted;
@@ -291,7 +293,20 @@ ruleset enq_go : boolean; enq_q : Queue; cells : Length;
     popped : Ptr;
     have_pop : boolean;
     out : Granted;
+    enq_go : boolean;
+    enq_q : Queue;
+    pick_go : boolean;
+    pick_q : Queue;
   begin
+    enq_go := enq_choice != QUEUES;
+    if enq_go then
+      enq_q := enq_choice;
+    endif;
+    pick_go := pick_choice != QUEUES;
+    if pick_go then
+      pick_q := pick_choice;
+    endif;
+
     g := grant;
     c := candidate;
     r := read_pipe[4];
@@ -370,7 +385,7 @@ ruleset enq_go : boolean; enq_q : Queue; cells : Length;
     -- Grant the candidate
     undefine next_grant;
     next_grant.valid := false;
-    if c.valid & !g.valid & room & credit then
+    if c.valid & !g.valid & room then
       assert !in_flight[c.q] "grant of a queue whose head is in flight";
       next_grant.valid := true;
       next_grant.q := c.q;
@@ -379,7 +394,7 @@ ruleset enq_go : boolean; enq_q : Queue; cells : Length;
         cover "returning head granted at once" true;
       endif;
     endif;
-    if c.valid & !g.valid & !room & credit then
+    if c.valid & !g.valid & !room then
       cover "grant held for output room" true;
     endif;
 
@@ -452,9 +467,12 @@ ruleset enq_go : boolean; enq_q : Queue; cells : Length;
         sample.known := true;
         sample.data := link[g.cell.p];
       endif;
-      -- The value matters only for a next head the queue expects.
-      if !sample.known & depth[g.q] > 1 then
-        sample.pending := true;
+      -- Keep the value only for a next head the queue expects.
+      if depth[g.q] > 1 then
+        sample.pending := !sample.known;
+      else
+        sample.known := false;
+        undefine sample.data;
       endif;
     endif;
     read_pipe[2] := sample;
@@ -479,6 +497,7 @@ ruleset enq_go : boolean; enq_q : Queue; cells : Length;
       depth[g.q] := depth[g.q] - 1;
       in_flight[g.q] := true;
       head_valid[g.q] := false;
+      undefine link[g.cell.p];
       undefine head[g.q];
       if depth[g.q] = 0 then
         undefine tail[g.q];

@@ -40,7 +40,7 @@ module tm_bist_collar #(
   logic                     mismatch;
 
   // steps beyond a short macro are ignored
-  assign in_range = bist_address < 7'(WORDS);
+  assign in_range = 8'(bist_address) < 8'(WORDS);
 
   // register the step beside the macro
   always_ff @(posedge clk) begin

@@ -1,0 +1,40 @@
+# Grenfell-TM slice
+
+SHELL := /bin/bash
+REPO := $(abspath .)
+THREADS ?= 4
+
+include flow/flow.mk
+
+.PHONY: help test bench model lock early floorplan-check signoff clean
+
+help:
+	@echo "make test             checks that CI runs on every landing"
+	@echo "make bench            top-level testbench in Verilator"
+	@echo "make model            Murphi models of the queue protocol"
+	@echo "make flow-all         every level through placement"
+	@echo "make qsched-gpl       tm_qsched through global placement"
+	@echo "make early            signoff --early on every level"
+	@echo "make signoff          every level to GDS, then the sign-off runs"
+
+# checks run on every landing
+test:
+	scripts/ci_checks.sh
+
+bench:
+	tb/run.sh
+
+model:
+	model/murphi/run.sh
+
+lock:
+	signoff lock
+
+early:
+	scripts/run_early.sh
+
+floorplan-check:
+	scripts/flow/run_check.sh tm_qsched $(call flow_results,tm_qsched)/3_place.odb $(FLOW_BUILD)/tm_qsched
+
+clean:
+	rm -rf build/*

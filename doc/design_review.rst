@@ -1,0 +1,103 @@
+Design review
+=============
+
+Each case below was found by reading the slice plan against its requirements and working an example through it. A row gives the failing case, its severity, the fix in the design (or the reason for none) and the test or run that covers it. Run names refer to the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - R1
+     - Serious
+     - Without a write mask, every link write read the other entry of its word first. Those reads met dequeue reads on the same link macro about one cycle in 16 and held ``enq_ready``, which brought the workload to about 937 enqueues per 1,000 cycles.
+     - The macros' bit write mask is used. A link write enables only its own entry, a free writes only its own slot, and the BIST collar drives the mask to all ones through the test mux.
+     - Workload run (enqueue_per_kcycle at least 990), and the hazards run's check that a link write leaves the other entry of its word intact
+   * - R2
+     - Serious
+     - Link words were read before they had ever been written. A queue of one cell could read random bits as its next head, about half of which were uncorrectable and stopped the queue. A stopped queue went on admitting cells.
+     - A 128-cycle sweep after reset writes zero into every link word and loads the free lists. A return that no queue expects is discarded with its SEC-DED result. A stopped queue drops every later packet.
+     - Gate-level runs from random macro contents, the four-state simulation, and the SEC-DED run with single and double errors injected through the macro model
+   * - R3
+     - Serious
+     - The pointer was freed at the grant. With ``deq_ready`` low and the buffer full, it was allocated and rewritten before the packet buffer read the dequeued cell.
+     - A pointer is freed on its dequeue transfer. Grants stop while the dequeue output is full.
+     - Back-pressure run with the buffer near full and ``deq_ready`` low for long stretches, with the scoreboard's check that no pointer is outstanding twice
+   * - R4
+     - Serious
+     - The head loop did not fix the edge at which each register loads, and round-robin could make a returning queue wait behind other ports. One queue was then served every seven or eight cycles.
+     - The head loop is defined edge by edge, with five cycles from grant to grant. A candidate with a returning head wins the port selection.
+     - Single-queue run with the other three ports busy (single_queue_interval at most 6)
+   * - R5
+     - Serious
+     - A port was masked only for the cycle after its grant, so the grant had to reach the scheduler's last selector stage within one cycle, about 1,290 ps at SS.
+     - A grant clears the candidate valid bit at the next edge, and the next candidate comes from the registered in-flight state. A port is granted at most once in three cycles.
+     - Placed timing of the three cross-partition paths at SS, and the Murphi pipeline model's invariant that no queue is in flight twice on a port
+   * - R6
+     - Serious
+     - A BIST start found the streams live. Credits arrived mid-test, a grant took March data as a next head, and allocation offered one pointer repeatedly. The reset after BIST also cleared the results before they could be read.
+     - A start closes every stream and freezes the port selector and the shaper refresh. Results stay readable until the reset, which the BIST procedure places after reading them.
+     - BIST run started with traffic in flight, checking the closed streams, the results of each macro with an injected fault, and a clean restart after reset
+   * - R7
+     - Serious
+     - A reset of the slice alone met the packet buffer holding a pointer allocated before it, and the pointer was handed out twice. Credit pulses during reset were lost.
+     - ``rst_n`` is shared with the packet buffer's pointer logic and the MACs' credit logic (Integration notes, Reset). Credit counters restart at a limit that configuration can change.
+     - Reset run that resets the testbench's packet-buffer and MAC models with the slice in mid-traffic and then accesses every port in the first cycle after the sweep
+   * - R8
+     - Serious
+     - With bumps 50 um apart taken as single feed points, the buffer manager's power density put the top's static drop well over its 2% share.
+     - Bumps on a 40 um pitch per rail, with the pad footprints on the M9 straps as feed points (Design and floorplan, Power grid).
+     - Sign-off drop analysis at each level with those feed points, and the project's check that top and partition drops add to at most 3%
+   * - R9
+     - Minor
+     - The shaper refresh used idle cycles only, so under load a lap stretched from 64 to 128 cycles and a 10 Gb/s shaper delivered 5 Gb/s.
+     - The refresh visits one queue every two cycles, in a fixed lap of 128 cycles.
+     - Shaping run measuring a shaped queue's rate with its port idle and with it loaded
+   * - R10
+     - Minor
+     - The BIST address is 7 bits, and on a 64-word macro address 64 aliased to word 0, which made a clean macro fail.
+     - The collars of 64-word macros skip addresses 64 and above.
+     - BIST run in which all 32 clean macros pass
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - S1
+     - Serious
+     - Two queues of one port each hold a packet of several cells. Because the selector excludes a granted queue for a while, the grants alternate and the dequeue stream interleaves the cells of the two packets. The MAC cannot send either frame.
+     - Packet lock. After a cell that does not end its packet, the scheduler offers only that queue until its end-of-packet cell is granted. An uncorrectable link error releases the lock.
+     - Hazards run (packet interleaving case) and the scoreboard's check that every packet leaves its port whole
+   * - S2
+     - Serious
+     - With the free lists empty, a pointer freed at its dequeue transfer is allocated again and written before the packet buffer has read the old cell, which it had queued behind other reads.
+     - Integration rule that the packet buffer asserts ``deq_ready`` only when the cell's read is complete or ordered ahead of any later write to that pointer (Integration notes, Dequeue, and the interface specification, Dequeue).
+     - The testbench's packet-buffer model asserts ``deq_ready`` only after its read, and the back-pressure run
+   * - S3
+     - Serious
+     - The link write of a queue's only cell reaches the macro on the same edge as the grant's link read of that word. The read returns a mix of old and new bits, and an uncorrectable result stops the queue although the tracker supplies the right value.
+     - The SEC-DED result is ignored whenever the tracker supplies the value. The memory model returns random bits for a read and a write of one word on one edge.
+     - Hazards run and the Murphi pipeline model
+   * - S4
+     - Serious
+     - The logic that drives the macro inputs is bypassed by BIST, and the macro contents are not observed in scan capture. A stuck address bit at the test mux passes both and cross-links queues in use.
+     - Three observation flip-flops in each memory wrapper capture the XOR of the macro inputs after the test mux. They are clocked only in test mode, and the scan modes select the functional inputs.
+     - Scan shift and capture simulation, which comes with scan stitching and does not exist yet
+
+Model checking
+--------------
+
+**Rows for the cases found by the Murphi models of the queue pipeline are added in this section, in the form of the tables above.**

@@ -1,0 +1,422 @@
+Design and floorplan
+====================
+
+Grenfell-TM is the egress traffic manager slice of one group of four 100GbE ports. It holds the queues of those ports over a shared buffer of 4,096 cells of 256 bytes. The cell data lives in the packet buffer next to the slice, and the slice only handles 12-bit cell pointers. The packet buffer takes a free pointer on the allocation stream, writes the cell and enqueues the pointer with its metadata. The slice links the cell into its queue, schedules the queues of each port and returns the pointer on the dequeue stream. It accepts one enqueue and delivers one dequeue in every cycle of a single 937.5 MHz clock (1.0667 ns) in ASAP7.
+
+The ports, fields and registers are defined in the interface specification (Interface and registers).
+
+Partitions
+----------
+
+The slice is built at two levels. The queue scheduler and the buffer manager are hardened once each, and the top places four copies of the scheduler and one buffer manager as macros. The four scheduler copies share one layout, one abstract and one set of port budgets.
+
+.. list-table:: Levels and instances
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells (estimate)
+     - Macros
+   * - ``tm_slice``
+     - top
+     - Enqueue front end, port selector and egress credits, hazard tracker, dequeue output, configuration decoder, BIST sequencer, reset pipeline and clock root
+     - 11,000
+     - none
+   * - ``tm_qsched``
+     - ``u_qsched0`` to ``u_qsched3``, one per port
+     - Queue state, admission, token buckets and deficits, finish tags, two-stage selector, packet lock
+     - 24,000 each
+     - 2 ``fakeregfile_64x64``
+   * - ``tm_bufmgr``
+     - ``u_bufmgr``
+     - Four banks of link memory and free-pointer FIFO, SEC-DED, allocation
+     - 18,000
+     - 24 ``fakeregfile_128x64``
+
+The slice totals about 125,000 cells (estimate) and 32 macros. The configuration decoder at the top reaches each partition over a narrow registered request and response bus. The cell ceilings checked at sign-off are 48,000 for ``tm_qsched``, 36,000 for ``tm_bufmgr`` and 22,000 for the top's own logic.
+
+Memories
+--------
+
+Every macro is a 1R1W register file from the ASAP7 platform. Its read and write clocks are both tied to the slice clock. Read data is valid 218 ps after the edge that samples the read address, about a fifth of the period. A per-bit write mask (``wmask_in``) lets one field of a word be written without reading the word first. A read and a write of the same word on the same edge return unknown values in the written bits, and the simulation models return random bits there.
+
+The platform ships a typical Liberty view only and a Verilog model with the wrong ports. The project therefore keeps its own simulation models, and the macros take an extra timing derate (see Timing targets).
+
+Every macro sits in a wrapper that contains the 2:1 test mux in front of each macro input, the macro, a read-data register and three observation flip-flops. The read-data register has no reset and no logic in front of it.
+
+A cell pointer ``p[11:0]`` is split into the bank (``p[1:0]``) and the bank entry ``e = p[11:2]``. Each bank therefore holds 1,024 cells. Within a bank, the link macro is ``e[9:8]``, the word is ``e[7:1]`` and the half is ``e[0]`` (half 0 is bits 31 to 0). Two 32-bit entries fit in a word, so 1,024 entries need 512 words, which is four macros of 128 words. The free list holds four 15-bit slots a word, and 1,024 slots need 256 words, which is two macros. FIFO word ``w`` is in free macro ``w[0]`` at address ``w[7:1]``, and two consecutive slots always fall in one word or in the two macros. Two frees into one bank in one cycle therefore always fit.
+
+.. list-table:: Memory word layouts
+   :header-rows: 1
+
+   * - Memory
+     - Macro and count
+     - Bits
+     - Field
+   * - Link memory
+     - 4 x ``fakeregfile_128x64`` a bank
+     - 31:0 and 63:32
+     - Two entries, each ``{check[5:0], meta[13:0], next_pointer[11:0]}``
+   * - Free-pointer FIFO
+     - 2 x ``fakeregfile_128x64`` a bank
+     - 15s+14:15s for slot s = 0 to 3, 63:60 unused
+     - Four slots, each ``{check[4:0], bank_entry[9:0]}``
+   * - Tail and drop memory
+     - 1 x ``fakeregfile_64x64`` a scheduler
+     - 11:0, 43:12, 47:44, 63:48
+     - Tail pointer, drop count (32 bits), SHARE_SHIFT, zero
+   * - Shaper and deficit memory
+     - 1 x ``fakeregfile_64x64`` a scheduler
+     - 19:0, 35:20, 47:36, 55:48, 63:56
+     - Tokens (signed bytes), deficit (signed bytes), rate, burst, quantum
+
+The link entry of cell ``p`` holds the pointer of the cell behind ``p`` and that cell's 14-bit metadata (sop, eop, bytes minus one, precedence, opaque). Its 26 data bits are protected by an extended Hamming code of 6 check bits, and a free slot's 10 bits by 5 check bits. An all-zero entry is a valid codeword. The head pointer and head metadata of each queue are kept in flip-flops in the scheduler.
+
+A link write sets the mask of its own 32-bit entry and leaves the other half of the word alone. A freed pointer is written into its own slot in the same way. The read port of a link macro therefore serves dequeues only. In the scheduler memories, configuration writes and counter updates use separate masks, and neither loses the other's update.
+
+Dequeue and the head loop
+-------------------------
+
+Each scheduler holds its best eligible queue in a candidate register. The selector takes the minimum finish tag in eight groups of eight queues, then the minimum of the eight group winners. At the top, the port selector grants one port each cycle among the ports with a valid candidate, a positive credit counter and room in the dequeue output. A candidate that carries a returning head wins, and round-robin decides among the others.
+
+The grant register issues the link read of the granted head, which fetches the queue's next head, and sends the cell into the dequeue output. The scheduler sees the grant only as a registered bit that clears its candidate valid bit at the next edge. The top masks a port for the one cycle after its grant, and the cleared valid bit covers the cycle after that. A port is thus granted at most once in three cycles, and the grant never has to reach the selector within a cycle.
+
+The table gives, for each clock edge, the register that loads at that edge and the logic that runs in the cycle before it.
+
+.. list-table:: Head loop of one queue q with head h
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register loaded
+     - Logic in the cycle before
+   * - 0
+     - ``tm_qsched``
+     - Candidate register (q, h and its metadata)
+     - Two-stage finish-tag selector
+   * - 1
+     - ``tm_slice``
+     - Grant register (link read of h, cell into the dequeue delay line)
+     - Port selection over four candidates, credits and masks
+   * - 2
+     - ``tm_bufmgr``, ``tm_qsched``
+     - Macro read address. In the scheduler, candidate valid cleared, depth, in-flight bit, finish tag and packet lock updated
+     - Bank and macro decode, test mux
+   * - 3
+     - ``tm_bufmgr``
+     - Read-data register
+     - Macro read (218 ps), no other logic
+   * - 4
+     - ``tm_bufmgr``
+     - Return register (next pointer, metadata, SEC-DED flags, pointer read)
+     - SEC-DED correction and entry select
+   * - 5
+     - ``tm_qsched``
+     - Head flops and candidate register take the next head, in-flight bit clears
+     - Hazard tracker compare and forward at the top, one mux level in the scheduler
+   * - 6
+     - ``tm_slice``
+     - Grant register grants q again
+     - Port selection, in which the returning candidate wins
+
+The scheduler knows the edge at which the next head returns. Its selector counts q as eligible one cycle ahead, and the candidate register takes the returning pointer at edge 5 with its returning flag set. A queue that held one cell at its grant expects no next head, and the returned entry and its SEC-DED result are discarded.
+
+The next head is back four cycles after the grant, and q is granted again at edge 6, five cycles after its first grant. A port of minimum-size Ethernet packets sends 84 bytes on the line (64 bytes, preamble and gap) in 6.72 ns, which is 6.3 cycles. One backlogged queue must therefore be granted within six cycles of its previous grant, and the loop does it in five. Because a returning candidate wins the port selection, the five cycles hold whatever the other ports do. The spare cycle is kept for timing closure.
+
+After a grant the cell passes a fixed delay line of four stages, then an output FIFO of eight entries, then the registered ``deq_*`` pins. The delay line holds the cell until its next head has returned, which lets the abort bit be set on the cell if that return stopped the queue. The port selector grants only while the delay line and the FIFO together have room. A pointer goes back to the free list on its dequeue transfer, never at the grant.
+
+Enqueue
+-------
+
+The front end registers each enqueue at the pins and steers it from a register to the port's scheduler. A skid register lets ``enq_ready`` come from a flip-flop. In the scheduler, the enqueue is registered, reads the queue's tail word, and is decided and applied in the admission and update stage. That stage writes the tail word, updates the depth and, for an empty queue, the head flops. For a queue that already holds cells it issues a link write of the new cell's pointer and metadata at the old tail. Back-to-back enqueues to one queue take the new tail by forwarding, and the stream does not stall on a queue.
+
+.. list-table:: Link write of an enqueue made at edge U
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register loaded
+   * - U
+     - ``tm_qsched``
+     - Link write register (address old tail, data new pointer and metadata)
+   * - U+1
+     - ``tm_slice``
+     - Hazard tracker entry and link write to the buffer manager
+   * - U+2
+     - ``tm_bufmgr``
+     - Link write input register, followed by the SEC-DED encoder
+   * - U+3
+     - ``tm_bufmgr``
+     - Macro takes the masked write
+
+A scheduler raises ``enq_hold`` from a flip-flop in the cycle before a configuration access to its tail memory, and the front end presents no enqueue to that port in the next cycle.
+
+Scheduling and shaping
+----------------------
+
+A queue is eligible when its head is known (or returns this edge), it is not stopped, its token bucket is not negative (or its shaper is off), its deficit is positive, and the port's packet lock allows it. Finish tags are 16 bits and compared modulo 2^16. A grant advances a tag by the cell's bytes shifted left by WEIGHT_SHIFT, and a queue that becomes backlogged takes the port's virtual time, which is the tag of the last granted queue before its increment. Ties go to the lower queue number.
+
+The shaper refresh visits one queue every two cycles, in whichever cycle of the pair the shaper macro's read port is free. A port is granted at most once in three cycles, so every pair of cycles has a free slot and a lap is exactly 128 cycles (136.5 ns). A configuration access to the shaper memory waits for a free slot. The rate field is in bytes per lap, so one unit is 8 bits in 136.5 ns, or 58.6 Mb/s. A 10 Gb/s shaper is configured as 171, and the largest rate below the off value (0xFFE) is about 240 Gb/s. A visit adds the quantum times 64 bytes to the deficit up to the same ceiling, which is 16,320 bytes for the reset quantum of 0xFF. A grant takes at most 256 bytes from the tokens and from the deficit.
+
+Admission
+---------
+
+Admission is decided on the first cell of a packet and holds for the packet. The packet is dropped if the queue is stopped, or if the queue's depth plus the packet's cells exceeds the free cells shifted right by the queue's SHARE_SHIFT. The free count is 4,096 minus the pointers handed out on the allocation stream and not yet freed or dropped back. It is exact but reaches the scheduler a few cycles late, within the bound that the interface specification gives. A dropped cell's pointer is returned to its bank's free list and counted in the queue's drop counter.
+
+Packet lock
+-----------
+
+A 100GbE MAC must send each frame whole. After granting a cell that does not end its packet, a scheduler offers only that queue until its end-of-packet cell is granted. Finish tags, tokens and deficit do not release the lock. An uncorrectable link error on the locked queue releases it.
+
+Hazards
+-------
+
+The head loop reads queue state and writes it back several cycles later. The cases in which a grant, an enqueue and a returning head meet on one queue are listed with their outcomes in the interface specification (Where requests meet). Their mechanisms are as follows.
+
+The hazard tracker at the top sees every link write and every link read. It keeps each link write for six cycles from U+1 and compares every returning pointer against the kept entries, newest first. A read that samples the macro at or before the write's edge (U+3) returns at the latest at U+5 and is compared in the cycle that ends at U+6. The six cycles cover it with one cycle to spare. On a match, the kept value replaces the returned one and the SEC-DED result of that read is ignored, because a read and write of one word on one edge may return a mix of old and new bits.
+
+A scheduler applies a grant and an enqueue to one queue in the same cycle in a fixed order, grant first. If the grant empties the queue, the new cell becomes the head in flops and no link write is made.
+
+The queue protocol is model-checked in Murphi with one port, two queues and four cells, where a grant, an enqueue and a returning head can meet on one queue in every cycle.
+
+Errors
+------
+
+The buffer manager decodes SEC-DED on the selected link entry before its return register and passes the corrected and uncorrectable flags with the entry. Both are counted whether or not the result is used. The scheduler acts on an uncorrectable flag at edge 5 only for a return that its queue expects and that the tracker did not supply. It then sets the queue's sticky stop bit, releases the port's packet lock and raises the abort bit for the cell in the delay line. Free-list slots are decoded as they are prefetched, and a slot with a double error is discarded. The interface specification (Where requests meet) gives the outcome of each error case.
+
+Clocks, modes and reset
+-----------------------
+
+The slice has one functional clock, ``clk``, at 1.0667 ns. The scan clock ``scan_clk`` runs at 10 ns and is selected at the clock root by ``test_mode`` through a clock mux wrapper. No clock is asynchronous to another. A partition's clock port is ``clk`` in every mode.
+
+The clock mux sits at the centre of the band. The top tree drives the five partition clock pins and the top's own registers, each partition builds its own tree from its clock pin, and the top balances to the partitions' insertion delay.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Held by case analysis
+   * - func
+     - ``clk``, 1.0667 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - shift
+     - ``scan_clk``, 10 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - capture
+     - ``scan_clk``, 10 ns
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - mbist
+     - ``clk``, 1.0667 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select of every macro at 1
+
+``rst_n`` is synchronous to ``clk`` and active low. It is registered twice at the top and once more in each partition, and every flip-flop has a synchronous reset because ASAP7 has no scan flip-flop with an asynchronous one. The read-data registers and the observation flip-flops are the exceptions. You must hold ``rst_n`` low for at least 8 cycles with ``test_mode`` at 0.
+
+After reset, a sweep of 128 cycles writes every macro. Each macro takes one word a cycle, and the largest has 128 words. The schedulers write their reset values into both memories, and the buffer manager writes zero into all 512 link words of each bank's four macros and loads each free list with entries 0 to 1,023 in order. Every ready and valid output stays low until reset and the sweep are over.
+
+Memory BIST
+-----------
+
+A configuration write starts March C- on all 32 macros together at the functional clock. The sequencer at the top broadcasts one step a cycle (operation, address, data background) on a registered bus to a collar at each macro. The collar drives the macro through the wrapper's test mux, with the write mask at all ones, and compares the read-data register. It keeps a fail flag and the first failing address. The 64-word collars skip addresses 64 and above.
+
+March C- takes 10 operations per address (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0), and 128 addresses need 1,280 cycles. The broadcast, read and compare pipeline adds a few cycles, and all macros finish in about 1,300 cycles against the limit of 20,000.
+
+BIST overwrites the queues. The start closes the three streams, freezes the port selector and the shaper refresh, and leaves the credit counters running. The results stay readable until the reset that must follow, and the interface specification (Memory BIST) gives the exact timing.
+
+Scan
+----
+
+After synthesis the project's own script replaces every flip-flop with its scan equivalent, because the flow's scan replacement fails on ASAP7. Chains hold at most 400 flip-flops and do not leave their partition, and each partition's chains have their own top-level pins. The chain counts are derived from the flop estimates below and will be confirmed from synthesis.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Partition
+     - Flip-flops (estimate)
+     - Chains needed at 400
+     - Chains (port width)
+   * - ``tm_qsched``, each copy
+     - 5,000 (64 queues x 64 bits of queue state, plus pipelines and read-data registers)
+     - 13
+     - 16
+   * - ``tm_bufmgr``
+     - 3,800 (1,536 read-data bits of 24 macros, plus banks, collars and counters)
+     - 10
+     - 12
+   * - ``tm_slice``
+     - 2,500
+     - 7
+     - 8
+
+A chain of 400 flip-flops loads in 4 us at the 100 MHz scan clock.
+
+In capture mode the read-data register of every macro keeps its shifted value, because ``test_mode`` holds its clock gate off. Macro outputs are thereby bypassed without a mux on the read path. The logic that drives the macro inputs is covered by the wrapper's three observation flip-flops. They capture the XOR of the macro's address and enable inputs, of its write data, and of its write mask, taken after the test mux, and they are clocked only in test mode. In the scan modes the test mux selects the functional inputs. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The die is about 378 um by 188 um, near 2:1. The partitions stand in one row from west to east in the order ``u_qsched0``, ``u_qsched1``, ``u_bufmgr``, ``u_qsched2``, ``u_qsched3``. The buffer manager is in the middle, because both the enqueue and the dequeue paths pass through it. A band of top logic 40 um high runs along the south edge, and a test strip 10 um high runs along the north edge.
+
+::
+
+   north:  test_mode scan_en scan_*  test_bist_done test_bist_fail
+   +---------------------------------------------------------------+
+   | test strip: BIST sequencer, scan routing                 10 um |
+   +-------+--+-------+--+-------------------+--+-------+--+-------+
+   | qsch0 |  | qsch1 |  |      bufmgr       |  | qsch2 |  | qsch3 |
+   |  R0   |  |  R0   |  |  4 bank stripes   |  |  MY   |  |  MY   |
+   | 50 x  |  |       |  |  macros north     |  |       |  |       |
+   | 134   |  |       |  |  130 x 134        |  |       |  |       |
+   +-------+--+-------+--+-------------------+--+-------+--+-------+
+   | band: enqueue front end, port selector, hazard tracker,       |
+   | configuration decoder, clock root, I/O registers        40 um |  east: credit_return
+   +---------------------------------------------------------------+
+   south:  alloc_* enq_* deq_*  clk scan_clk rst_n  cfg_in_* cfg_out_*
+
+Each partition is sized from its cell estimate at 0.13 um2 a cell, plus its macros, at the target utilization. The row height of 134 um is common to all partitions.
+
+.. list-table:: Partition sizes (estimate)
+   :header-rows: 1
+
+   * - Partition
+     - Cells
+     - Macros
+     - Area needed
+     - Outline
+     - Utilization
+   * - ``tm_qsched``
+     - 24,000 x 0.13 = 3,120 um2
+     - 2 x 8.36 x 28.0 = 468 um2
+     - 3,588 / 0.54 = 6,645 um2
+     - 50 x 134 um
+     - 53.6%
+   * - ``tm_bufmgr``
+     - 18,000 x 0.13 = 2,340 um2
+     - 24 x 8.36 x 33.6 = 6,742 um2
+     - 9,082 / 0.52 = 17,464 um2
+     - 130 x 134 um
+     - 52.1%
+
+The width adds up as four schedulers of 50 um, the buffer manager of 130 um and four channels of 12 um, 378 um in all. The height is the 40 um band, the 134 um row and the 10 um strip, 184 um, and the remaining 4 um is left at the north and south edges for pin access. The top's 11,000 cells take about 1,430 um2, a tenth of the band, whose size is set by the east-west routing it carries. Channels are plain and at most 12 um wide. You correct every figure here from the first synthesis.
+
+Each partition has its functional pins on its south edge, its test pins on its north edge and its clock pin at the middle of its south edge. ``u_qsched2`` and ``u_qsched3`` are mirrored about the vertical axis, so each pair's candidate, grant and head pins face the buffer manager. The outer copies ``u_qsched0`` and ``u_qsched3`` have their candidate pins about 165 um (estimate) from the port selector at the centre of the band, and the budgets must hold for them.
+
+In the buffer manager each bank is a stripe about 32 um wide. It holds two columns of three 128-word macros in its north part, 100.8 um high, with their pin edges facing the bank logic between them. Two columns take 16.7 um, which leaves about 15 um for that logic. The bank's port logic fills the 33 um below the macros. Each scheduler keeps its port registers along its south edge and its two macros at its north end, with the pin edges facing the logic.
+
+Partitions route on M1 to M6. The top routes signals on M1 to M7 and crosses a partition only on M7, which runs north to south. Every east-west top net therefore runs in the band, the test strip or a channel. M8 and M9 carry power. The BIST sequencer sits in the test strip and reaches every partition's north edge without crossing the bus field in the band.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds straps on M7, M8 and M9. Supply enters at flip-chip bumps on a 40 um pitch for each rail, with VDD and VSS offset by 20 um, and sign-off takes the footprint of each bump pad on the M9 straps as its feed points. The integration notes state this as an assumption.
+
+The macros are taken at 1.6 mW for a 128-word macro and 1.0 mW for a 64-word macro. The buffer manager's 24 macros draw 38.4 mW on 130 x 134 um, which is 2.2 W/mm2 from the macros alone, and this region sets the grid. A scheduler's two macros draw 2.0 mW on 50 x 134 um, 0.3 W/mm2.
+
+The static drop limit of 3% is split as 2% for the top grid down to the partition supply pins and 1% inside a partition. The sign-off notes for ASAP7 give 2.7% at 1.6 W/mm2 with bumps 50 um apart per rail and one feed point a bump, and 1.3% with the pad footprint as feed points. Scaled to 2.2 W/mm2, point feeds would give 3.7%, which misses the top's share. Pad footprints give 1.8% at a 50 um pitch, and the 40 um pitch reduces the load per bump to 0.64 of that, which gives about 1.2% (estimate).
+
+Budgets
+-------
+
+The top ports keep 40% of the period outside the slice on the south-edge streams (427 ps) and 55% on ``credit_return`` (587 ps), in func and mbist. Credits are registered at the east edge before they travel to the port selector.
+
+Partition outputs are registered, and all other partition inputs go to registers, except on three paths that cross a partition boundary within one cycle. Each is shared between the levels as below, and the shares must hold for the outer scheduler copies.
+
+.. list-table:: Cross-partition paths (1,067 ps)
+   :header-rows: 1
+
+   * - Path
+     - Source
+     - Top
+     - Sink
+   * - Candidate register through the port selector to the grant register
+     - ``tm_qsched`` 15% (160 ps)
+     - 85% (907 ps), including the wire from the outer copies
+     - 
+   * - Grant register through decode and test mux to the macro read address
+     - 
+     - 35% (373 ps)
+     - ``tm_bufmgr`` 65% (693 ps)
+   * - Return register through the hazard tracker to the head flops and candidate register
+     - ``tm_bufmgr`` 10% (107 ps)
+     - 45% (480 ps)
+     - ``tm_qsched`` 45% (480 ps)
+
+.. list-table:: Limits
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured by
+   * - Cells
+     - 48,000 ``tm_qsched``, 36,000 ``tm_bufmgr``, 22,000 ``tm_slice``
+     - Sign-off, per level
+   * - Static drop
+     - 2.0% ``tm_slice``, 1.0% each partition
+     - Sign-off, per level
+   * - Enqueues and dequeues per 1,000 cycles
+     - At least 990 each
+     - Testbench, workload run
+   * - Longest interval between dequeues of one backlogged queue
+     - 6 cycles
+     - Testbench, single-queue run
+   * - BIST on all 32 macros
+     - 20,000 cycles
+     - Testbench, BIST run
+   * - SLVT share
+     - 28% of cells
+     - Project script
+   * - Scan chain length
+     - 400 flip-flops
+     - Project script
+
+The 1% left below one transfer a cycle absorbs configuration and hazard bubbles. Four ports of minimum-size packets need 595 Mpps, and the 937.5 MHz clock leaves a factor of 1.57 over that. The workload keeps all four ports backlogged with unlimited credits, because each port alone is granted at most once in three cycles.
+
+Timing targets
+--------------
+
+Every mode is timed for setup at SS (0.63 V, 100 C) and for hold at SS and FF (0.77 V, 0 C). The clock uncertainty is 32 ps for setup and 8 ps for hold, and an OCV derate of 5% applies early and late on cells and nets. The macros, which have a typical view only, take a 10% derate, and their read data is then taken at 240 ps. The share of SLVT cells must stay at or below 28% of the cells at each level.
+
+Queue count
+-----------
+
+The queue count per port is ``QUEUES_PER_PORT`` in the package. It is planned at 64, and any value from 40 to 64 is accepted. It is set from the first synthesis to the value for which the four schedulers come nearest 96,000 cells in all. The queue field stays 6 bits wide and the 64-word macros stay, and throughput does not change. With fewer than 64 queues, a configuration access to a queue at or above the count is answered with the error bit, and an enqueue to such a queue is dropped.
+
+Trial synthesis
+---------------
+
+**This section is filled from the first synthesis run.** The counts below decide ``QUEUES_PER_PORT`` and the chain counts, and correct the partition outlines and the die.
+
+.. list-table:: First synthesis (not yet run)
+   :header-rows: 1
+
+   * - Level
+     - ``QUEUES_PER_PORT``
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - SLVT share
+   * - ``tm_qsched``
+     - 64
+     - 
+     - 
+     - 
+     - 
+   * - ``tm_qsched``
+     - 40
+     - 
+     - 
+     - 
+     - 
+   * - ``tm_bufmgr``
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tm_slice``
+     - 
+     - 
+     - 
+     - 
+     - 
