@@ -443,7 +443,7 @@ A BIST result register holds bit 0 done, bit 1 fail, and bits 14:8 the first fai
 Scheduling
 ----------
 
-A queue is eligible when it holds a cell whose head is known, it is not stopped, its token bucket is not negative (or its shaper is off), its deficit is positive, and the port's packet lock allows it. Each scheduler offers its eligible queue with the smallest finish tag, ties going to the lower queue number. Finish tags are 16 bits and compared modulo 2^16. A grant advances the queue's tag by the cell's bytes shifted left by WEIGHT_SHIFT, and a queue that becomes backlogged takes the tag of the port's last grant.
+A queue is eligible when it holds a cell whose head is known, it is not stopped, its token bucket is not negative (or its shaper is off), its deficit is positive, and the port's packet lock allows it. Each scheduler offers its eligible queue with the smallest finish tag, ties going to the lower queue number. Finish tags are 16 bits and compared modulo 2^16. The port's virtual time is the start tag of its last grant. A grant starts from the queue's tag, or from the virtual time if the tag lags behind it, and advances the tag by the cell's bytes shifted left by WEIGHT_SHIFT. A queue that becomes backlogged takes the virtual time. A queue can take at most one grant in five cycles, so a weight that asks for more than that is capped there.
 
 After granting a cell that does not end its packet, a scheduler offers only that queue until its end-of-packet cell is granted, whatever the tags, tokens and deficit. An uncorrectable link error on the queue releases the port.
 

@@ -1,0 +1,1918 @@
+// Top-level testbench of the slice
+module tm_slice_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tm_pkg::*;
+  import tm_reference_pkg::*;
+
+  // one cell for the enqueue stream
+  typedef struct {
+    int port;
+    int queue;
+    bit sop;
+    bit eop;
+    int bytes;
+    int cells;
+    int precedence;
+    int opaque;
+    int pointer;
+    int delay;
+  } cell_t;
+
+  // a packet in progress in the traffic generator
+  typedef struct {
+    int port;
+    int queue;
+    int cells;
+    int index;
+    int last_bytes;
+    int precedence;
+    int opaque;
+  } packet_t;
+
+  // a configuration request waiting to be sent
+  typedef struct {
+    logic [63:0] data;
+    check_e check;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int identity;
+  } request_t;
+
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int RESPONSE_LIMIT = 48;
+  localparam int BIST_LIMIT = 2000;
+  localparam int RISE_LIMIT = 160;
+  localparam int MINIMUM_RESET = 8;
+
+  // ports of the slice
+  logic                          clk;
+  logic                          scan_clk;
+  logic                          rst_n;
+  logic                          test_mode;
+  logic                          scan_en;
+  logic                          alloc_valid;
+  logic                          alloc_ready;
+  logic [POINTER_WIDTH-1:0]      alloc_pointer;
+  logic                          enq_valid;
+  logic                          enq_ready;
+  logic [ENQ_WIDTH-1:0]          enq_data;
+  logic                          deq_valid;
+  logic                          deq_ready;
+  logic [DEQ_WIDTH-1:0]          deq_data;
+  logic                          cfg_in_valid;
+  logic                          cfg_in_ready;
+  logic [CFG_WIDTH-1:0]          cfg_in_data;
+  logic                          cfg_out_valid;
+  logic                          cfg_out_ready;
+  logic [CFG_WIDTH-1:0]          cfg_out_data;
+  logic [PORTS-1:0]              credit_return;
+  logic                          test_bist_done;
+  logic                          test_bist_fail;
+  logic [SCAN_CHAINS_QSCHED-1:0] scan_in_qsched0;
+  logic [SCAN_CHAINS_QSCHED-1:0] scan_in_qsched1;
+  logic [SCAN_CHAINS_QSCHED-1:0] scan_in_qsched2;
+  logic [SCAN_CHAINS_QSCHED-1:0] scan_in_qsched3;
+  logic [SCAN_CHAINS_BUFMGR-1:0] scan_in_bufmgr;
+  logic [SCAN_CHAINS_TOP-1:0]    scan_in_top;
+  logic [SCAN_CHAINS_QSCHED-1:0] scan_out_qsched0;
+  logic [SCAN_CHAINS_QSCHED-1:0] scan_out_qsched1;
+  logic [SCAN_CHAINS_QSCHED-1:0] scan_out_qsched2;
+  logic [SCAN_CHAINS_QSCHED-1:0] scan_out_qsched3;
+  logic [SCAN_CHAINS_BUFMGR-1:0] scan_out_bufmgr;
+  logic [SCAN_CHAINS_TOP-1:0]    scan_out_top;
+
+  tm_slice dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .alloc_valid(alloc_valid),
+    .alloc_ready(alloc_ready),
+    .alloc_pointer(alloc_pointer),
+    .enq_valid(enq_valid),
+    .enq_ready(enq_ready),
+    .enq_data(enq_data),
+    .deq_valid(deq_valid),
+    .deq_ready(deq_ready),
+    .deq_data(deq_data),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_in_data(cfg_in_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_ready(cfg_out_ready),
+    .cfg_out_data(cfg_out_data),
+    .credit_return(credit_return),
+    .test_bist_done(test_bist_done),
+    .test_bist_fail(test_bist_fail),
+    .scan_in_qsched0(scan_in_qsched0),
+    .scan_in_qsched1(scan_in_qsched1),
+    .scan_in_qsched2(scan_in_qsched2),
+    .scan_in_qsched3(scan_in_qsched3),
+    .scan_in_bufmgr(scan_in_bufmgr),
+    .scan_in_top(scan_in_top),
+    .scan_out_qsched0(scan_out_qsched0),
+    .scan_out_qsched1(scan_out_qsched1),
+    .scan_out_qsched2(scan_out_qsched2),
+    .scan_out_qsched3(scan_out_qsched3),
+    .scan_out_bufmgr(scan_out_bufmgr),
+    .scan_out_top(scan_out_top)
+  );
+
+  tm_reference reference;
+  real period_ns;
+  string test_name;
+  longint cycle;
+
+  // reset tracking
+  int reset_remaining;
+  int low_edges;
+  int since_rise;
+  bit reset_acted;
+  bit rise_seen_alloc;
+  bit rise_seen_enq;
+  bit rise_seen_cfg;
+  bit streams_up;
+  bit credit_in_reset;
+
+  // BIST tracking
+  bit bist_started;
+  longint bist_start_cycle;
+  bit bist_done_seen;
+  bit bist_fail_seen;
+  int bist_cycles;
+
+  // previous edge, for the stream rules
+  bit previous_operating;
+  bit previous_alloc_valid;
+  bit previous_alloc_transfer;
+  logic [POINTER_WIDTH-1:0] previous_alloc_pointer;
+  bit previous_deq_valid;
+  bit previous_deq_transfer;
+  logic [DEQ_WIDTH-1:0] previous_deq_data;
+  bit previous_out_valid;
+  bit previous_out_transfer;
+  logic [CFG_WIDTH-1:0] previous_out_data;
+
+  // packet buffer: pointers, enqueue and dequeue
+  int pool[$];
+  int pool_limit;
+  bit alloc_enable;
+  int alloc_percent;
+  cell_t directed[$];
+  int directed_log[$];
+  int directed_wait;
+  bit traffic_enable;
+  int port_weight[PORTS];
+  int queue_first[PORTS];
+  int queue_count[PORTS];
+  int port_limit[PORTS];
+  int cells_low;
+  int cells_high;
+  int bytes_fixed;
+  int interleave;
+  int enqueue_percent;
+  packet_t active[$];
+  int deq_mode;
+  int deq_percent;
+  int deq_low_low;
+  int deq_low_high;
+  int deq_high_low;
+  int deq_high_high;
+  int deq_phase_left;
+  bit deq_phase_high;
+  int deq_read_cycles;
+  int deq_read_count;
+
+  // MACs
+  int mac_delay[PORTS];
+  int mac_jitter[PORTS];
+  bit mac_hold[PORTS];
+  longint mac_due[PORTS][$];
+
+  // configuration driver
+  request_t requests[$];
+  int out_mode;
+  int out_percent;
+  int next_request;
+  int next_tag;
+  bit request_outstanding;
+  longint request_cycle;
+  bit request_ready_throughout;
+  bit response_valid_seen;
+  int enq_low_in_request;
+  longint response_cycle;
+  logic [63:0] response_data[int];
+  int current_identity;
+
+  // statistics
+  int enq_transfers;
+  int deq_transfers;
+  int alloc_transfers;
+  int slot_cells[QUEUES_PER_PORT * PORTS];
+  int slot_bytes[QUEUES_PER_PORT * PORTS];
+  int port_cells[PORTS];
+  int watch_slot;
+  longint watch_last;
+  int watch_gap;
+  int watch_cells;
+  int collisions_at_reset;
+  int alloc_idle;
+  int marked_cells;
+  int trace_port;
+
+  // driven values for the next edge
+  logic next_rst_n;
+  logic next_alloc_ready;
+  logic next_enq_valid;
+  logic [ENQ_WIDTH-1:0] next_enq_data;
+  logic next_deq_ready;
+  logic next_cfg_in_valid;
+  logic [CFG_WIDTH-1:0] next_cfg_in_data;
+  logic next_cfg_out_ready;
+  logic [PORTS-1:0] next_credit_return;
+
+  // clocks
+  initial begin
+    period_ns = 1.066667;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("bench: clk period %0.6f ns", period_ns);
+    end
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  function void fail(string message);
+    reference.fail(message);
+  endfunction
+
+  function int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // bench state after a reset of the packet buffer and MAC models
+  function void reset_models();
+    pool.delete();
+    active.delete();
+    directed_log.delete();
+    directed_wait = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      mac_due[port].delete();
+    end
+    request_outstanding = 1'b0;
+    bist_started = 1'b0;
+    bist_done_seen = 1'b0;
+    bist_fail_seen = 1'b0;
+    next_enq_valid = 1'b0;
+    reference.cycle = cycle;
+    reference.reset();
+    collisions_at_reset = tm_macro_fault_pkg::collisions;
+  endfunction
+
+  // default knobs of every test
+  function void default_knobs();
+    pool_limit = 4;
+    alloc_enable = 1'b1;
+    alloc_percent = 100;
+    traffic_enable = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      port_weight[port] = 1;
+      queue_first[port] = 0;
+      queue_count[port] = 16;
+      port_limit[port] = 200;
+      mac_delay[port] = 1;
+      mac_jitter[port] = 0;
+      mac_hold[port] = 1'b0;
+    end
+    cells_low = 1;
+    cells_high = 1;
+    bytes_fixed = -1;
+    interleave = 1;
+    enqueue_percent = 100;
+    deq_mode = 0;
+    deq_percent = 100;
+    deq_low_low = 100;
+    deq_low_high = 300;
+    deq_high_low = 10;
+    deq_high_high = 50;
+    deq_phase_left = 0;
+    deq_phase_high = 1'b1;
+    deq_read_cycles = 3;
+    deq_read_count = 0;
+    out_mode = 0;
+    out_percent = 100;
+    watch_slot = -1;
+    credit_in_reset = 1'b0;
+  endfunction
+
+  initial begin
+    reference = new();
+    cycle = 0;
+    reset_remaining = 1000000;
+    low_edges = 0;
+    since_rise = -1;
+    reset_acted = 1'b0;
+    rise_seen_alloc = 1'b0;
+    rise_seen_enq = 1'b0;
+    rise_seen_cfg = 1'b0;
+    streams_up = 1'b0;
+    bist_started = 1'b0;
+    bist_start_cycle = 0;
+    bist_done_seen = 1'b0;
+    bist_fail_seen = 1'b0;
+    bist_cycles = 0;
+    previous_operating = 1'b0;
+    previous_alloc_valid = 1'b0;
+    previous_alloc_transfer = 1'b0;
+    previous_alloc_pointer = '0;
+    previous_deq_valid = 1'b0;
+    previous_deq_transfer = 1'b0;
+    previous_deq_data = '0;
+    previous_out_valid = 1'b0;
+    previous_out_transfer = 1'b0;
+    previous_out_data = '0;
+    requests.delete();
+    next_request = 0;
+    next_tag = 0;
+    request_outstanding = 1'b0;
+    request_cycle = 0;
+    request_ready_throughout = 1'b0;
+    response_valid_seen = 1'b0;
+    enq_low_in_request = 0;
+    response_cycle = -100;
+    current_identity = -1;
+    enq_transfers = 0;
+    deq_transfers = 0;
+    alloc_transfers = 0;
+    for (int slot = 0; slot < QUEUES_PER_PORT * PORTS; slot++) begin
+      slot_cells[slot] = 0;
+      slot_bytes[slot] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) port_cells[port] = 0;
+    watch_last = 0;
+    watch_gap = 0;
+    watch_cells = 0;
+    collisions_at_reset = 0;
+    alloc_idle = 0;
+    marked_cells = 0;
+    if (!$value$plusargs("trace_port=%d", trace_port)) trace_port = -1;
+    directed.delete();
+    default_knobs();
+    reset_models();
+
+    // inputs
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    alloc_ready = 1'b0;
+    enq_valid = 1'b0;
+    enq_data = '0;
+    deq_ready = 1'b0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_out_ready = 1'b0;
+    credit_return = '0;
+    scan_in_qsched0 = '0;
+    scan_in_qsched1 = '0;
+    scan_in_qsched2 = '0;
+    scan_in_qsched3 = '0;
+    scan_in_bufmgr = '0;
+    scan_in_top = '0;
+    next_rst_n = 1'b0;
+    next_alloc_ready = 1'b0;
+    next_enq_valid = 1'b0;
+    next_enq_data = '0;
+    next_deq_ready = 1'b0;
+    next_cfg_in_valid = 1'b0;
+    next_cfg_in_data = '0;
+    next_cfg_out_ready = 1'b0;
+    next_credit_return = '0;
+
+    // cycle loop: judge the edge, then drive a quarter period later
+    forever begin
+      @(posedge clk);
+      cycle++;
+      step();
+      #(period_ns / 4.0);
+      rst_n = next_rst_n;
+      alloc_ready = next_alloc_ready;
+      enq_valid = next_enq_valid;
+      enq_data = next_enq_data;
+      deq_ready = next_deq_ready;
+      cfg_in_valid = next_cfg_in_valid;
+      cfg_in_data = next_cfg_in_data;
+      cfg_out_ready = next_cfg_out_ready;
+      credit_return = next_credit_return;
+    end
+  end
+
+  // next cell from the directed list or the generator
+  function bit pick_cell(output cell_t entry);
+    int index;
+    int port;
+    packet_t packet;
+    bit busy;
+    entry = '{default: 0};
+    if (directed.size() > 0) begin
+      if (directed_wait < directed[0].delay) return 1'b0;
+      entry = directed[0];
+      return 1'b1;
+    end
+
+    // start a packet on a queue with no packet open
+    if (traffic_enable && active.size() < interleave && random_range(1, 100) <= enqueue_percent) begin
+      port = pick_port();
+      if (port >= 0) begin
+        packet = start_packet(port);
+        busy = 1'b0;
+        foreach (active[other]) begin
+          if (active[other].port == packet.port && active[other].queue == packet.queue) busy = 1'b1;
+        end
+        if (!busy) active.push_back(packet);
+      end
+    end
+    if (active.size() == 0) return 1'b0;
+
+    // next cell of one open packet
+    index = random_range(0, active.size() - 1);
+    entry.port = active[index].port;
+    entry.queue = active[index].queue;
+    entry.sop = (active[index].index == 0);
+    entry.eop = (active[index].index == active[index].cells - 1);
+    entry.bytes = entry.eop ? active[index].last_bytes : 255;
+    entry.cells = active[index].cells;
+    entry.precedence = active[index].precedence;
+    entry.opaque = active[index].opaque;
+    entry.pointer = -1;
+    entry.delay = 0;
+    return 1'b1;
+  endfunction
+
+  // weighted choice among ports below their backlog limit
+  function int pick_port();
+    int total;
+    int choice;
+    total = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (reference.port_backlog(port) < port_limit[port]) total += port_weight[port];
+    end
+    if (total == 0) return -1;
+    choice = random_range(0, total - 1);
+    for (int port = 0; port < PORTS; port++) begin
+      if (reference.port_backlog(port) < port_limit[port]) begin
+        if (choice < port_weight[port]) return port;
+        choice -= port_weight[port];
+      end
+    end
+    return -1;
+  endfunction
+
+  function packet_t start_packet(int port);
+    packet_t packet;
+    packet.port = port;
+    packet.queue = queue_first[packet.port] + random_range(0, queue_count[packet.port] - 1);
+    packet.cells = random_range(cells_low, cells_high);
+    packet.index = 0;
+    packet.last_bytes = (bytes_fixed >= 0) ? bytes_fixed : random_range(0, 255);
+    packet.precedence = random_range(0, 3);
+    packet.opaque = random_range(0, 3);
+    return packet;
+  endfunction
+
+  function logic [ENQ_WIDTH-1:0] pack_cell(cell_t entry, int pointer);
+    logic [ENQ_WIDTH-1:0] data;
+    data = '0;
+    data[POINTER_WIDTH-1:0] = pointer[POINTER_WIDTH-1:0];
+    data[ENQ_PORT_LSB-1:ENQ_QUEUE_LSB] = entry.queue[QUEUE_WIDTH-1:0];
+    data[ENQ_META_LSB-1:ENQ_PORT_LSB] = entry.port[PORT_WIDTH-1:0];
+    data[ENQ_META_LSB + META_SOP] = entry.sop;
+    data[ENQ_META_LSB + META_EOP] = entry.eop;
+    data[ENQ_META_LSB + META_BYTES_LSB +: 8] = entry.bytes[7:0];
+    data[ENQ_META_LSB + META_PRECEDENCE_LSB +: 2] = entry.precedence[1:0];
+    data[ENQ_META_LSB + META_OPAQUE_LSB +: 2] = entry.opaque[1:0];
+    data[ENQ_WIDTH-1:ENQ_CELLS_LSB] = entry.sop ? 6'(entry.cells - 1) : 6'(random_range(0, 63));
+    return data;
+  endfunction
+
+  // take a pointer from the pool, a chosen one if the cell names it
+  function int take_pointer(int wanted);
+    if (wanted < 0) return pool.pop_front();
+    foreach (pool[index]) begin
+      if (pool[index] == wanted) begin
+        pool.delete(index);
+        return wanted;
+      end
+    end
+    return -1;
+  endfunction
+
+  function bit pool_has(int wanted);
+    if (wanted < 0) return pool.size() > 0;
+    foreach (pool[index]) begin
+      if (pool[index] == wanted) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // judge one edge and choose the inputs for the next
+  task automatic step();
+    bit sample_rst_n;
+    bit alloc_transfer;
+    bit enq_transfer;
+    bit deq_transfer;
+    bit in_transfer;
+    bit out_transfer;
+    bit operating;
+    bit closed_streams;
+    cell_t entry;
+    int slot;
+    int port;
+    int pointer;
+
+    sample_rst_n = rst_n;
+    reference.cycle = cycle;
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", WATCHDOG_CYCLES));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // reset and sweep
+    if (!sample_rst_n) begin
+      low_edges++;
+      if (since_rise >= 0) since_rise = -1;
+      if (low_edges > MINIMUM_RESET) begin
+        reset_acted = 1'b1;
+        if (alloc_valid || enq_ready || deq_valid || cfg_in_ready || cfg_out_valid) fail($sformatf("stream handshake high %0d cycles into reset (alloc_valid %0b enq_ready %0b deq_valid %0b cfg_in_ready %0b cfg_out_valid %0b)", low_edges - 1, alloc_valid, enq_ready, deq_valid, cfg_in_ready, cfg_out_valid));
+        if (test_bist_done || test_bist_fail) fail("test_bist_done or test_bist_fail high in reset");
+      end
+    end else begin
+      if (since_rise < 0) begin
+        if (low_edges >= MINIMUM_RESET) reset_acted = 1'b1;
+        since_rise = 0;
+        rise_seen_alloc = 1'b0;
+        rise_seen_enq = 1'b0;
+        rise_seen_cfg = 1'b0;
+        streams_up = 1'b0;
+      end else begin
+        since_rise++;
+      end
+      low_edges = 0;
+    end
+    operating = sample_rst_n && reset_acted && since_rise >= 0;
+    if (operating && since_rise <= SWEEP_CYCLES) begin
+      if (alloc_valid || enq_ready || deq_valid || cfg_in_ready || cfg_out_valid) fail($sformatf("stream handshake high %0d cycles after reset, before the sweep can end (alloc_valid %0b enq_ready %0b deq_valid %0b cfg_in_ready %0b cfg_out_valid %0b)", since_rise, alloc_valid, enq_ready, deq_valid, cfg_in_ready, cfg_out_valid));
+    end
+    if (operating && !bist_started) begin
+      if (alloc_valid) rise_seen_alloc = 1'b1;
+      if (enq_ready) rise_seen_enq = 1'b1;
+      if (cfg_in_ready) rise_seen_cfg = 1'b1;
+      if (since_rise == RISE_LIMIT + 1 && !(rise_seen_alloc && rise_seen_enq && rise_seen_cfg)) fail($sformatf("not up %0d cycles after reset (alloc_valid %0b enq_ready %0b cfg_in_ready %0b seen)", RISE_LIMIT, rise_seen_alloc, rise_seen_enq, rise_seen_cfg));
+      if (rise_seen_alloc && rise_seen_enq && rise_seen_cfg) streams_up = 1'b1;
+      if (test_bist_done || test_bist_fail) fail("test_bist_done or test_bist_fail high with no BIST since reset");
+    end
+
+    // transfers at this edge
+    alloc_transfer = operating && alloc_valid && alloc_ready;
+    enq_transfer = operating && enq_valid && enq_ready;
+    deq_transfer = operating && deq_valid && deq_ready;
+    in_transfer = operating && cfg_in_valid && cfg_in_ready;
+    out_transfer = operating && cfg_out_valid && cfg_out_ready;
+    closed_streams = bist_started && cycle >= bist_start_cycle + 2;
+
+    // stream rules: valid and data hold until the transfer
+    if (operating && previous_operating) begin
+      if (previous_alloc_valid && !previous_alloc_transfer && !(bist_started && cycle >= bist_start_cycle + 1)) begin
+        if (!alloc_valid) fail("alloc_valid fell without a transfer");
+        else if (alloc_pointer != previous_alloc_pointer) fail($sformatf("alloc_pointer changed from 0x%03x to 0x%03x while waiting", previous_alloc_pointer, alloc_pointer));
+      end
+      if (previous_deq_valid && !previous_deq_transfer && !(bist_started && cycle >= bist_start_cycle + 1)) begin
+        if (!deq_valid) fail("deq_valid fell without a transfer");
+        else if (deq_data != previous_deq_data) fail($sformatf("deq_data changed from 0x%09x to 0x%09x while waiting", previous_deq_data, deq_data));
+      end
+      if (previous_out_valid && !previous_out_transfer) begin
+        if (!cfg_out_valid) fail("cfg_out_valid fell without a transfer");
+        else if (cfg_out_data != previous_out_data) fail($sformatf("cfg_out_data changed from 0x%016x to 0x%016x while waiting", previous_out_data, cfg_out_data));
+      end
+    end
+
+    // closed streams after a BIST start
+    if (operating && closed_streams) begin
+      if (alloc_valid || enq_ready || deq_valid) fail($sformatf("stream open %0d cycles after the BIST start (alloc_valid %0b enq_ready %0b deq_valid %0b)", cycle - bist_start_cycle, alloc_valid, enq_ready, deq_valid));
+    end
+
+    // enqueue ready only drops for a configuration access
+    if (operating && streams_up && !bist_started && !enq_ready) begin
+      if (!request_outstanding && cycle > response_cycle + 2) fail("enq_ready low outside a configuration access");
+      else begin
+        enq_low_in_request++;
+        if (enq_low_in_request > 1) fail("enq_ready low for more than one cycle in one configuration access");
+      end
+    end
+
+    // a pointer is offered whenever one is free
+    if (operating && streams_up && !bist_started && !alloc_valid && reference.free_known >= 64) begin
+      alloc_idle++;
+      if (alloc_idle == 16) fail($sformatf("alloc_valid low for 16 cycles with %0d pointers free", reference.free_known));
+    end else begin
+      alloc_idle = 0;
+    end
+
+    // configuration request
+    if (operating && request_outstanding && cfg_in_ready) fail("cfg_in_ready high while a request waits for its response");
+    if (in_transfer) begin
+      request_t request;
+      request = requests[0];
+      reference.config_request(request.data, request.check, request.expected, request.mask);
+      current_identity = request.identity;
+      request_outstanding = 1'b1;
+      request_cycle = cycle;
+      request_ready_throughout = 1'b1;
+      response_valid_seen = 1'b0;
+      enq_low_in_request = 0;
+      if (request.data[63:62] == OPCODE_WRITE && request.data[61:58] == TARGET_BIST && request.data[47:32] == 16'h0000 && request.data[0] && !bist_started) begin
+        bist_started = 1'b1;
+        bist_start_cycle = cycle;
+        reference.bist_phase = 1;
+        reference.close();
+        $display("bench: BIST started at cycle %0d", cycle);
+      end
+      void'(requests.pop_front());
+    end
+
+    // allocation
+    if (alloc_transfer) begin
+      alloc_transfers++;
+      reference.allocate(alloc_pointer);
+      if (!bist_started) pool.push_back(alloc_pointer);
+    end
+
+    // enqueue
+    if (enq_transfer) begin
+      enq_transfers++;
+      reference.enqueue(enq_data);
+    end
+
+    // dequeue
+    if (deq_transfer) begin
+      deq_transfers++;
+      port = deq_data[ENQ_META_LSB-1:ENQ_PORT_LSB];
+      slot = port * QUEUES_PER_PORT + deq_data[ENQ_PORT_LSB-1:ENQ_QUEUE_LSB];
+      if (port == trace_port) $display("bench: cycle %0d dequeue port %0d queue %0d pointer 0x%03x meta 0x%04x mark %0b abort %0b", cycle, port, slot % QUEUES_PER_PORT, deq_data[POINTER_WIDTH-1:0], deq_data[ENQ_META_LSB +: META_WIDTH], deq_data[DEQ_MARK], deq_data[DEQ_ABORT]);
+      reference.dequeue(deq_data);
+      if (deq_data[DEQ_MARK]) marked_cells++;
+      slot_cells[slot]++;
+      slot_bytes[slot] += deq_data[ENQ_META_LSB + META_BYTES_LSB +: 8] + 1;
+      port_cells[port]++;
+      mac_due[port].push_back(cycle + mac_delay[port] + random_range(0, mac_jitter[port]));
+      if (slot == watch_slot) begin
+        if (watch_cells > 0 && cycle - watch_last > watch_gap) watch_gap = int'(cycle - watch_last);
+        watch_last = cycle;
+        watch_cells++;
+      end
+    end
+
+    // credits given back at this edge
+    if (operating) begin
+      for (int index = 0; index < PORTS; index++) begin
+        if (credit_return[index]) reference.credit_return(index);
+      end
+    end
+
+    // configuration response
+    if (operating && request_outstanding) begin
+      if (!cfg_out_ready) request_ready_throughout = 1'b0;
+      if (cfg_out_valid) response_valid_seen = 1'b1;
+      if (!response_valid_seen && request_ready_throughout && cycle - request_cycle == RESPONSE_LIMIT + 1) fail($sformatf("no configuration response %0d cycles after the request", RESPONSE_LIMIT));
+    end
+    if (operating && cfg_out_valid && !request_outstanding) fail($sformatf("cfg_out_valid with no request outstanding (0x%016x)", cfg_out_data));
+    if (out_transfer && request_outstanding) begin
+      reference.config_response(cfg_out_data);
+      response_data[current_identity] = cfg_out_data;
+      request_outstanding = 1'b0;
+      response_cycle = cycle;
+    end
+
+    // BIST status pins
+    if (operating && bist_started) begin
+      if (test_bist_done && !bist_done_seen) begin
+        bist_done_seen = 1'b1;
+        bist_fail_seen = test_bist_fail;
+        bist_cycles = int'(cycle - bist_start_cycle);
+        reference.bist_phase = 2;
+        reference.bist_cycles_seen = bist_cycles;
+        $display("bench: test_bist_done %0d cycles after the start, test_bist_fail %0b", bist_cycles, test_bist_fail);
+        if (bist_cycles > BIST_LIMIT) fail($sformatf("BIST took %0d cycles, limit %0d", bist_cycles, BIST_LIMIT));
+        if (test_bist_fail != reference.bist_any_fail()) fail($sformatf("test_bist_fail %0b, expected %0b", test_bist_fail, reference.bist_any_fail()));
+      end else if (bist_done_seen) begin
+        if (!test_bist_done || test_bist_fail != bist_fail_seen) fail("BIST status pins changed before reset");
+      end else if (test_bist_fail) begin
+        fail("test_bist_fail high before test_bist_done");
+      end
+    end
+
+    reference.collision_slack = tm_macro_fault_pkg::collisions - collisions_at_reset;
+    reference.tick();
+
+    previous_operating = operating;
+    previous_alloc_valid = alloc_valid;
+    previous_alloc_transfer = alloc_transfer;
+    previous_alloc_pointer = alloc_pointer;
+    previous_deq_valid = deq_valid;
+    previous_deq_transfer = deq_transfer;
+    previous_deq_data = deq_data;
+    previous_out_valid = cfg_out_valid;
+    previous_out_transfer = out_transfer;
+    previous_out_data = cfg_out_data;
+
+    // reset of the slice, the packet buffer and the MACs together
+    next_rst_n = (reset_remaining == 0);
+    if (reset_remaining > 0) begin
+      reset_remaining--;
+      if (rst_n) reset_models();
+      next_alloc_ready = 1'b1;
+      next_enq_valid = 1'b0;
+      next_deq_ready = 1'b1;
+      next_cfg_out_ready = 1'b1;
+      next_credit_return = credit_in_reset ? {PORTS{1'b1}} : '0;
+      if (!next_cfg_in_valid && requests.size() > 0) begin
+        next_cfg_in_valid = 1'b1;
+        next_cfg_in_data = requests[0].data;
+      end
+      return;
+    end
+
+    // packet buffer: allocation
+    next_alloc_ready = alloc_enable && pool.size() < pool_limit && random_range(1, 100) <= alloc_percent;
+
+    // packet buffer: enqueue, holding the offered cell until it is taken
+    if (enq_transfer) next_enq_valid = 1'b0;
+    if (!next_enq_valid && !bist_started) begin
+      if (pick_cell(entry) && pool_has(entry.pointer)) begin
+        pointer = take_pointer(entry.pointer);
+        next_enq_data = pack_cell(entry, pointer);
+        next_enq_valid = 1'b1;
+        if (directed.size() > 0) directed_log.push_back(pointer);
+        consume_cell(entry);
+      end
+    end
+    if (directed.size() > 0 && !next_enq_valid) directed_wait++;
+
+    // packet buffer: dequeue ready once the cell is read
+    case (deq_mode)
+      0: next_deq_ready = 1'b1;
+      1: next_deq_ready = random_range(1, 100) <= deq_percent;
+      2: begin
+        if (deq_phase_left <= 0) begin
+          deq_phase_high = !deq_phase_high;
+          deq_phase_left = deq_phase_high ? random_range(deq_high_low, deq_high_high) : random_range(deq_low_low, deq_low_high);
+        end
+        deq_phase_left--;
+        next_deq_ready = deq_phase_high;
+      end
+      4: begin
+        if (deq_transfer || !deq_valid) deq_read_count = 0;
+        else deq_read_count++;
+        next_deq_ready = deq_valid && !deq_transfer && deq_read_count >= deq_read_cycles;
+      end
+      default: next_deq_ready = 1'b0;
+    endcase
+
+    // MACs: one credit a cycle per port for each cell sent
+    for (int index = 0; index < PORTS; index++) begin
+      next_credit_return[index] = 1'b0;
+      if (!mac_hold[index] && mac_due[index].size() > 0) begin
+        if (mac_due[index][0] <= cycle) begin
+          next_credit_return[index] = 1'b1;
+          void'(mac_due[index].pop_front());
+        end
+      end
+    end
+
+    // configuration requests and responses
+    if (in_transfer) next_cfg_in_valid = 1'b0;
+    if (!next_cfg_in_valid && !request_outstanding && !in_transfer && requests.size() > 0) begin
+      next_cfg_in_valid = 1'b1;
+      next_cfg_in_data = requests[0].data;
+    end
+    case (out_mode)
+      0: next_cfg_out_ready = 1'b1;
+      1: next_cfg_out_ready = random_range(1, 100) <= out_percent;
+      default: next_cfg_out_ready = 1'b0;
+    endcase
+  endtask
+
+  // the chosen cell is on its way
+  function void consume_cell(cell_t entry);
+    if (directed.size() > 0) begin
+      void'(directed.pop_front());
+      directed_wait = 0;
+      return;
+    end
+    foreach (active[index]) begin
+      if (active[index].port == entry.port && active[index].queue == entry.queue) begin
+        active[index].index++;
+        if (active[index].index >= active[index].cells) active.delete(index);
+        return;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // reset with everything around the slice, then wait for the streams
+  task automatic reset_slice(int length);
+    reset_remaining = length;
+    wait_cycles(length + 2);
+    for (int waited = 0; waited < RISE_LIMIT + 40 && !streams_up; waited++) wait_cycles(1);
+    if (!streams_up) fail("streams not up after reset");
+    $display("bench: reset of %0d cycles done at cycle %0d", length, cycle);
+  endtask
+
+  // send one configuration request and wait for its response
+  task automatic configure(logic [1:0] opcode, logic [3:0] target, logic [15:0] address, logic [31:0] data, check_e check, logic [31:0] expected, logic [31:0] mask, output logic [63:0] response);
+    request_t request;
+    int identity;
+    identity = next_request++;
+    request.data = {opcode, target, 10'(next_tag), address, data};
+    next_tag = (next_tag + 37) % 1024;
+    request.check = check;
+    request.expected = expected;
+    request.mask = mask;
+    request.identity = identity;
+    requests.push_back(request);
+    for (int waited = 0; waited < 4000 && !response_data.exists(identity); waited++) wait_cycles(1);
+    if (!response_data.exists(identity)) begin
+      fail($sformatf("no response to configuration request target %0d address 0x%04x", target, address));
+      response = '0;
+    end else begin
+      response = response_data[identity];
+      response_data.delete(identity);
+    end
+  endtask
+
+  task automatic write_register(logic [3:0] target, logic [15:0] address, logic [31:0] data);
+    logic [63:0] response;
+    configure(OPCODE_WRITE, target, address, data, CHECK_MODEL, '0, '0, response);
+  endtask
+
+  task automatic read_register(logic [3:0] target, logic [15:0] address, output logic [31:0] data);
+    logic [63:0] response;
+    configure(OPCODE_READ, target, address, '0, CHECK_ANY, '0, '0, response);
+    data = response[31:0];
+  endtask
+
+  task automatic check_register(logic [3:0] target, logic [15:0] address);
+    logic [63:0] response;
+    configure(OPCODE_READ, target, address, '0, CHECK_MODEL, '0, '0, response);
+  endtask
+
+  task automatic expect_register(logic [3:0] target, logic [15:0] address, logic [31:0] expected);
+    logic [63:0] response;
+    configure(OPCODE_READ, target, address, '0, CHECK_EXACT, expected, '1, response);
+  endtask
+
+  task automatic expect_masked(logic [3:0] target, logic [15:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [63:0] response;
+    configure(OPCODE_READ, target, address, '0, CHECK_MASKED, expected, mask, response);
+  endtask
+
+  function logic [3:0] scheduler(int port);
+    return TARGET_QSCHED0 + 4'(port);
+  endfunction
+
+  function logic [15:0] queue_address(int base, int queue);
+    return 16'(base * 256 + queue);
+  endfunction
+
+  // one packet through the directed list
+  task automatic send_packet(int port, int queue, int cells, int bytes, int delay);
+    cell_t entry;
+    for (int index = 0; index < cells; index++) begin
+      entry = '{default: 0};
+      entry.port = port;
+      entry.queue = queue;
+      entry.sop = (index == 0);
+      entry.eop = (index == cells - 1);
+      entry.bytes = (index == cells - 1) ? bytes : 255;
+      entry.cells = cells;
+      entry.precedence = index % 4;
+      entry.opaque = (index + queue) % 4;
+      entry.pointer = -1;
+      entry.delay = (index == 0) ? delay : 0;
+      directed.push_back(entry);
+    end
+  endtask
+
+  task automatic send_cell_with(int port, int queue, int pointer);
+    cell_t entry;
+    entry = '{default: 0};
+    entry.port = port;
+    entry.queue = queue;
+    entry.sop = 1'b1;
+    entry.eop = 1'b1;
+    entry.bytes = 63;
+    entry.cells = 1;
+    entry.pointer = pointer;
+    directed.push_back(entry);
+  endtask
+
+  task automatic wait_directed(int limit);
+    for (int waited = 0; waited < limit && (directed.size() > 0 || enq_valid); waited++) wait_cycles(1);
+    if (directed.size() > 0 || enq_valid) fail("directed cells not taken by the enqueue stream");
+  endtask
+
+  // stop new packets and let every queue drain
+  task automatic drain(int limit);
+    int quiet;
+    int last;
+    traffic_enable = 1'b0;
+    deq_mode = 0;
+    for (int port = 0; port < PORTS; port++) mac_hold[port] = 1'b0;
+    out_mode = 0;
+    for (int waited = 0; waited < limit && (active.size() > 0 || directed.size() > 0 || enq_valid); waited++) wait_cycles(1);
+    quiet = 0;
+    last = deq_transfers;
+    for (int waited = 0; waited < limit && quiet < 200; waited++) begin
+      wait_cycles(1);
+      if (deq_transfers != last || reference.pending_packets.size() > 0) quiet = 0;
+      else quiet++;
+      last = deq_transfers;
+      if (reference.total_backlog() == 0 && reference.pending_packets.size() == 0 && quiet > 40) break;
+    end
+    reference.settle_after_drain();
+    wait_cycles(DROP_FREE_LAG + 4);
+  endtask
+
+  // keep a port from being granted; every granted cell must be out first
+  task automatic block_port(int port);
+    write_register(TARGET_TOP, 16'(16'h0010 + port), 0);
+    wait_cycles(64);
+    reference.port_drained(port);
+  endtask
+
+  task automatic unblock_port(int port);
+    write_register(TARGET_TOP, 16'(16'h0010 + port), CREDIT_LIMIT_RESET);
+  endtask
+
+  // counters and free pointers in a quiet slice
+  task automatic check_quiet();
+    check_register(TARGET_BUFMGR, 16'h0000);
+    for (int bank = 0; bank < BANKS; bank++) check_register(TARGET_BUFMGR, 16'(1 + bank));
+    check_register(TARGET_TOP, 16'h0020);
+    check_register(TARGET_TOP, 16'h0021);
+    for (int counter = 0; counter < 4; counter++) check_register(TARGET_BUFMGR, 16'(16'h0010 + counter));
+    for (int port = 0; port < PORTS; port++) check_register(TARGET_TOP, 16'(16'h0014 + port));
+  endtask
+
+  task automatic finish_run();
+    drain(20000);
+    check_quiet();
+    wait_cycles(10);
+    if (reference.errors == 0) begin
+      $display("bench: %s finished at cycle %0d, %0d enqueues, %0d dequeues", test_name, cycle, enq_transfers, deq_transfers);
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %s finished with %0d errors", test_name, reference.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function void set_flip(string scope, string name, int address, logic [63:0] mask);
+    tm_macro_fault_pkg::fault_scope = scope;
+    tm_macro_fault_pkg::fault_name = name;
+    tm_macro_fault_pkg::flip_address = address;
+    tm_macro_fault_pkg::flip_mask = mask;
+    tm_macro_fault_pkg::flip_enable = 1'b1;
+  endfunction
+
+  // Reset, then arm a flip once rst_n is high so that only the sweep can
+  // take it; writes made while rst_n is low are overwritten later.
+  task automatic reset_with_flip(string scope, string name, int address, logic [63:0] mask);
+    clear_faults();
+    reset_remaining = 16;
+    wait_cycles(2);
+    for (int waited = 0; waited < 40 && since_rise < 0; waited++) wait_cycles(1);
+    set_flip(scope, name, address, mask);
+    for (int waited = 0; waited < RISE_LIMIT + 40 && !streams_up; waited++) wait_cycles(1);
+    if (!streams_up) fail("streams not up after reset");
+    if (tm_macro_fault_pkg::flip_enable) fail($sformatf("the reset sweep did not write word %0d of %s %s", address, scope, name));
+    clear_faults();
+  endtask
+
+  function void clear_faults();
+    tm_macro_fault_pkg::flip_enable = 1'b0;
+    tm_macro_fault_pkg::stuck_enable = 1'b0;
+    tm_macro_fault_pkg::fault_scope = "";
+    tm_macro_fault_pkg::fault_name = "";
+  endfunction
+
+  // word and mask of a pointer's link entry
+  function void link_location(int pointer, output int bank, output int macro, output int address, output int half);
+    int entry;
+    bank = pointer % 4;
+    entry = pointer / 4;
+    macro = entry / 256;
+    address = (entry / 2) % 128;
+    half = entry % 2;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    int enq_start;
+    int deq_start;
+    int window;
+    reset_slice(16);
+    traffic_enable = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      queue_first[port] = 0;
+      queue_count[port] = 16;
+      port_limit[port] = 120;
+    end
+    cells_low = 1;
+    cells_high = 1;
+    interleave = 4;
+    pool_limit = 6;
+
+    // build a backlog on every port
+    deq_mode = 3;
+    wait_cycles(600);
+    deq_mode = 0;
+    wait_cycles(400);
+    for (int port = 0; port < PORTS; port++) port_limit[port] = 2000;
+
+    // measure
+    window = 4000;
+    enq_start = enq_transfers;
+    deq_start = deq_transfers;
+    wait_cycles(window);
+    $display("bench: workload window of %0d cycles, %0d enqueues, %0d dequeues, backlog %0d", window, enq_transfers - enq_start, deq_transfers - deq_start, reference.total_backlog());
+    for (int port = 0; port < PORTS; port++) begin
+      if (reference.port_backlog(port) == 0) fail($sformatf("workload: port %0d ran empty", port));
+    end
+    $display("FIGURE enqueue_per_kcycle %0d", (enq_transfers - enq_start) * 1000 / window);
+    $display("FIGURE dequeue_per_kcycle %0d", (deq_transfers - deq_start) * 1000 / window);
+    traffic_enable = 1'b0;
+    check_register(TARGET_TOP, 16'h0020);
+    check_register(TARGET_TOP, 16'h0021);
+    finish_run();
+  endtask
+
+  task automatic test_single_queue();
+    int start;
+    bit emptied;
+    reset_slice(16);
+    traffic_enable = 1'b1;
+    port_weight[0] = 3;
+    queue_first[0] = 0;
+    queue_count[0] = 1;
+    port_limit[0] = 200;
+    for (int port = 1; port < PORTS; port++) begin
+      port_weight[port] = 2;
+      queue_count[port] = 16;
+      port_limit[port] = 100;
+    end
+    interleave = 4;
+    pool_limit = 6;
+    bytes_fixed = 63;
+    wait_cycles(1000);
+
+    // longest gap between dequeues of port 0 queue 0
+    watch_slot = 0;
+    watch_gap = 0;
+    watch_cells = 0;
+    emptied = 1'b0;
+    start = deq_transfers;
+    for (int index = 0; index < 2000; index++) begin
+      wait_cycles(1);
+      if (reference.queue_list[0].size() == 0) emptied = 1'b1;
+    end
+    if (emptied) fail("single_queue: the watched queue ran empty in the window");
+    $display("bench: queue 0 of port 0 sent %0d cells in 2000 cycles, %0d dequeues in all", watch_cells, deq_transfers - start);
+    $display("FIGURE single_queue_interval %0d", watch_gap);
+    watch_slot = -1;
+    finish_run();
+  endtask
+
+  // read and judge every BIST result register
+  task automatic check_bist_results();
+    check_register(TARGET_BIST, 16'h0001);
+    check_register(TARGET_BIST, 16'h0002);
+    check_register(TARGET_TOP, 16'h0001);
+    for (int macro = 0; macro < BIST_MACROS; macro++) check_register(TARGET_BIST, 16'(16'h0100 + macro));
+    for (int macro = 0; macro < 24; macro++) check_register(TARGET_BUFMGR, 16'(BIST_RESULT_BASE + macro));
+    for (int port = 0; port < PORTS; port++) begin
+      check_register(scheduler(port), BIST_RESULT_BASE);
+      check_register(scheduler(port), 16'(BIST_RESULT_BASE + 1));
+    end
+  endtask
+
+  task automatic run_bist(int limit);
+    write_register(TARGET_BIST, 16'h0000, 32'h1);
+    for (int waited = 0; waited < limit && !bist_done_seen; waited++) wait_cycles(1);
+    if (!bist_done_seen) fail("test_bist_done never rose");
+    wait_cycles(4);
+  endtask
+
+  // stuck cell in one macro, then BIST must name it
+  task automatic bist_with_fault(string scope, string name, int macro, int address, int bit_index, bit value);
+    reset_slice(16);
+    clear_faults();
+    tm_macro_fault_pkg::fault_scope = scope;
+    tm_macro_fault_pkg::fault_name = name;
+    tm_macro_fault_pkg::stuck_address = address;
+    tm_macro_fault_pkg::stuck_mask = 64'd1 << bit_index;
+    tm_macro_fault_pkg::stuck_value = value ? 64'd1 << bit_index : 64'd0;
+    tm_macro_fault_pkg::stuck_enable = 1'b1;
+    reference.bist_fail_expected[macro] = 1'b1;
+    reference.bist_address_expected[macro] = address;
+    run_bist(BIST_LIMIT * 4);
+    if (!test_bist_fail) fail($sformatf("BIST passed with a stuck cell in %s %s", scope, name));
+    check_bist_results();
+    clear_faults();
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] value;
+    reset_slice(16);
+
+    // traffic in flight at the start
+    traffic_enable = 1'b1;
+    cells_low = 1;
+    cells_high = 4;
+    interleave = 4;
+    deq_mode = 1;
+    deq_percent = 80;
+    wait_cycles(600);
+    write_register(TARGET_BIST, 16'h0000, 32'h1);
+    check_register(TARGET_BIST, 16'h0001);
+    write_register(TARGET_BIST, 16'h0000, 32'h1);
+    for (int waited = 0; waited < BIST_LIMIT * 4 && !bist_done_seen; waited++) wait_cycles(1);
+    if (!bist_done_seen) fail("test_bist_done never rose");
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    wait_cycles(20);
+    check_bist_results();
+    traffic_enable = 1'b0;
+
+    // results clear at reset
+    reset_slice(16);
+    check_bist_results();
+
+    // one stuck cell in a bank, one in a scheduler
+    bist_with_fault("g_bank[2]", "g_link[1]", 6 * 2 + 1, 37, 5, 1'b1);
+    bist_with_fault("u_qsched1", "u_shaper_sram", 24 + 2 * 1 + 1, 20, 63, 1'b0);
+    bist_with_fault("g_bank[3]", "g_free[0]", 6 * 3 + 4, 101, 17, 1'b1);
+
+    // clean traffic after the reset that follows BIST
+    reset_slice(16);
+    traffic_enable = 1'b1;
+    cells_low = 1;
+    cells_high = 4;
+    deq_mode = 1;
+    deq_percent = 70;
+    wait_cycles(2000);
+    read_register(TARGET_TOP, 16'h0001, value);
+    if (value[3:1] != 0) fail($sformatf("STATUS 0x%08x shows BIST after reset", value));
+    finish_run();
+  endtask
+
+  // one packet alone, far from allocations and other decisions
+  task automatic paced_packet(int port, int queue, int cells, int bytes);
+    alloc_enable = 1'b1;
+    for (int waited = 0; waited < 200 && pool.size() < cells; waited++) wait_cycles(1);
+    alloc_enable = 1'b0;
+    wait_cycles(28);
+    send_packet(port, queue, cells, bytes, 0);
+    wait_directed(200);
+    wait_cycles(28);
+    settle_paced(port * QUEUES_PER_PORT + queue);
+  endtask
+
+  // an undecided packet of a blocked port shows up only in DROP_COUNT
+  task automatic settle_paced(int slot);
+    logic [31:0] value;
+    read_register(scheduler(slot / QUEUES_PER_PORT), queue_address(1, slot % QUEUES_PER_PORT), value);
+    reference.settle_by_drop_count(slot, value);
+  endtask
+
+  task automatic test_admission();
+    int slot;
+    int dropped;
+    int quiet;
+    reset_slice(16);
+    block_port(1);
+    block_port(2);
+    block_port(3);
+
+    // fill blocked ports until the buffer is nearly full
+    traffic_enable = 1'b1;
+    pool_limit = 8;
+    port_weight[0] = 0;
+    port_weight[1] = 0;
+    port_limit[2] = 1800;
+    port_limit[3] = 1800;
+    cells_low = 1;
+    cells_high = 4;
+    interleave = 2;
+    for (int waited = 0; waited < 6000 && reference.total_backlog() < 3300; waited++) wait_cycles(1);
+    traffic_enable = 1'b0;
+    for (int waited = 0; waited < 200 && (active.size() > 0 || enq_valid); waited++) wait_cycles(1);
+    wait_cycles(40);
+    $display("bench: buffer holds %0d cells", reference.total_backlog());
+
+    // eight-cell packets until one straddles the limit, then single cells
+    slot = 1 * QUEUES_PER_PORT + 3;
+    for (int index = 0; index < 80 && reference.dropped_certain[slot] == 0; index++) paced_packet(1, 3, 8, 100);
+    wait_cycles(40);
+    dropped = reference.dropped_certain[slot];
+    if (dropped == 0) fail("admission: no eight-cell packet was dropped");
+    for (int index = 0; index < 6; index++) paced_packet(1, 3, 1, 60);
+    check_register(scheduler(1), queue_address(1, 3));
+    check_register(scheduler(1), queue_address(0, 3));
+
+    // a smaller share on another queue
+    write_register(scheduler(1), queue_address(2, 4), 3);
+    check_register(scheduler(1), queue_address(2, 4));
+    slot = 1 * QUEUES_PER_PORT + 4;
+    for (int index = 0; index < 40 && reference.dropped_certain[slot] < 8; index++) paced_packet(1, 4, 4, 200);
+    if (reference.dropped_certain[slot] == 0) fail("admission: SHARE_SHIFT 3 dropped nothing");
+    for (int index = 0; index < 4; index++) paced_packet(1, 4, 1, 10);
+    wait_cycles(40);
+    check_register(scheduler(1), queue_address(1, 4));
+    check_register(scheduler(1), queue_address(0, 4));
+    check_register(TARGET_BUFMGR, 16'h0000);
+
+    // every dropped pointer comes back on the allocation stream
+    alloc_enable = 1'b1;
+    pool_limit = CELLS;
+    quiet = 0;
+    for (int waited = 0; waited < 6000 && quiet < 100; waited++) begin
+      wait_cycles(1);
+      quiet = alloc_valid ? 0 : quiet + 1;
+    end
+    begin
+      int missing;
+      missing = 0;
+      for (int pointer = 0; pointer < CELLS; pointer++) begin
+        if (reference.pointer_state[pointer] == POINTER_FREE || reference.pointer_state[pointer] == POINTER_DROPPED) missing++;
+      end
+      if (missing != 0) fail($sformatf("admission: %0d free or dropped pointers never came back on the allocation stream", missing));
+      $display("bench: %0d pointers held by the packet buffer, %0d cells queued", pool.size(), reference.total_backlog());
+    end
+    check_register(TARGET_BUFMGR, 16'h0000);
+
+    // hand the pointers back through port 0 and drain everything
+    pool_limit = 4;
+    traffic_enable = 1'b1;
+    port_weight[0] = 1;
+    port_weight[2] = 0;
+    port_weight[3] = 0;
+    cells_low = 1;
+    cells_high = 2;
+    for (int waited = 0; waited < 8000 && pool.size() > 4; waited++) wait_cycles(1);
+    traffic_enable = 1'b0;
+
+    // deep queues are marked when they start to drain
+    for (int port = 1; port < PORTS; port++) write_register(scheduler(port), 16'h1000, 100);
+    wait_cycles(100);
+    for (int port = 1; port < PORTS; port++) unblock_port(port);
+    drain(20000);
+    $display("bench: %0d cells marked", marked_cells);
+    if (marked_cells < 200) fail($sformatf("admission: only %0d cells marked after queues of several hundred cells drained", marked_cells));
+    for (int port = 1; port < PORTS; port++) check_register(scheduler(port), queue_address(1, port + 2));
+    finish_run();
+  endtask
+
+  // cells of one queue over a number of shaper laps
+  task automatic measure_slot(int slot, int laps, output int cells, output int bytes);
+    int cells_start;
+    int bytes_start;
+    cells_start = slot_cells[slot];
+    bytes_start = slot_bytes[slot];
+    wait_cycles(laps * 128);
+    cells = slot_cells[slot] - cells_start;
+    bytes = slot_bytes[slot] - bytes_start;
+  endtask
+
+  task automatic test_shaping();
+    int cells;
+    int bytes;
+    int expected;
+    int first;
+    int second;
+    logic [31:0] value;
+    reset_slice(16);
+
+    // shaped queue 5 of port 0: 512 bytes a lap, burst 512 bytes
+    write_register(scheduler(0), queue_address(4, 5), 512);
+    write_register(scheduler(0), queue_address(5, 5), 2);
+    traffic_enable = 1'b1;
+    bytes_fixed = 255;
+    port_weight[0] = 2;
+    queue_first[0] = 5;
+    queue_count[0] = 1;
+    port_limit[0] = 40;
+    for (int port = 1; port < PORTS; port++) port_limit[port] = 20;
+    wait_cycles(600);
+    measure_slot(5, 24, cells, bytes);
+    expected = 512 * 24;
+    $display("bench: shaped queue alone on its port: %0d bytes in 24 laps, expected %0d", bytes, expected);
+    if (bytes < expected - 512 - 256 || bytes > expected + 512 + 256) fail($sformatf("shaper with its port idle: %0d bytes in 24 laps, expected %0d", bytes, expected));
+
+    // same queue with eight unshaped queues loading the port
+    traffic_enable = 1'b0;
+    wait_cycles(100);
+    queue_first[0] = 5;
+    queue_count[0] = 9;
+    port_limit[0] = 200;
+    port_weight[0] = 4;
+    traffic_enable = 1'b1;
+    wait_cycles(800);
+    measure_slot(5, 24, cells, bytes);
+    $display("bench: shaped queue on a loaded port: %0d bytes in 24 laps, expected %0d", bytes, expected);
+    if (bytes < expected - 512 - 256 || bytes > expected + 512 + 256) fail($sformatf("shaper with its port loaded: %0d bytes in 24 laps, expected %0d", bytes, expected));
+    first = 0;
+    for (int queue = 6; queue < 14; queue++) first += slot_cells[queue];
+    if (first == 0) fail("shaping: the unshaped queues of port 0 sent nothing");
+
+    // deficit: 128 bytes a lap on queue 9 of port 2, with 64-byte cells
+    traffic_enable = 1'b0;
+    write_register(scheduler(0), queue_address(4, 5), 12'hFFF);
+    drain(6000);
+    write_register(scheduler(0), queue_address(4, 5), 512);
+    write_register(scheduler(2), queue_address(6, 9), 2);
+    bytes_fixed = 63;
+    port_weight[0] = 0;
+    port_weight[1] = 0;
+    port_weight[3] = 0;
+    port_weight[2] = 1;
+    queue_first[2] = 9;
+    queue_count[2] = 5;
+    port_limit[2] = 100;
+    traffic_enable = 1'b1;
+    wait_cycles(600);
+    measure_slot(2 * QUEUES_PER_PORT + 9, 24, cells, bytes);
+    expected = 2 * 64 * 24;
+    $display("bench: quantum 2 queue: %0d bytes in 24 laps, expected %0d", bytes, expected);
+    if (bytes < expected - 128 - 64 || bytes > expected + 128 + 64) fail($sformatf("deficit: %0d bytes in 24 laps, expected %0d", bytes, expected));
+    traffic_enable = 1'b0;
+    write_register(scheduler(2), queue_address(6, 9), 8'hFF);
+    drain(6000);
+
+    // counters settle at their ceilings once idle
+    write_register(scheduler(2), queue_address(6, 9), 2);
+    wait_cycles(3 * 128);
+    expect_register(scheduler(2), queue_address(8, 9), 128);
+    expect_register(scheduler(0), queue_address(7, 5), 512);
+    expect_register(scheduler(2), queue_address(8, 10), 16320);
+    write_register(scheduler(2), queue_address(6, 9), 8'hFF);
+
+    // weights: queue 2 of port 3 at a quarter of queue 1, grants paced by credits
+    write_register(scheduler(3), queue_address(3, 2), 2);
+    write_register(TARGET_TOP, 16'h0013, 1);
+    mac_delay[3] = 20;
+    bytes_fixed = 255;
+    port_weight[2] = 0;
+    port_weight[3] = 1;
+    queue_first[3] = 1;
+    queue_count[3] = 2;
+    port_limit[3] = 400;
+    traffic_enable = 1'b1;
+    wait_cycles(1200);
+    first = slot_cells[3 * QUEUES_PER_PORT + 1];
+    second = slot_cells[3 * QUEUES_PER_PORT + 2];
+    wait_cycles(2600);
+    first = slot_cells[3 * QUEUES_PER_PORT + 1] - first;
+    second = slot_cells[3 * QUEUES_PER_PORT + 2] - second;
+    if (reference.queue_list[3 * QUEUES_PER_PORT + 1].size() == 0 || reference.queue_list[3 * QUEUES_PER_PORT + 2].size() == 0) fail("weights: a weighted queue ran empty");
+    $display("bench: weighted queues sent %0d and %0d cells", first, second);
+    if (first + second < 50) fail($sformatf("weights: only %0d cells sent", first + second));
+    else if (first < 4 * second - 6 || first > 4 * second + 6) fail($sformatf("weights: %0d and %0d cells, expected four to one", first, second));
+    traffic_enable = 1'b0;
+    write_register(TARGET_TOP, 16'h0013, CREDIT_LIMIT_RESET);
+    read_register(scheduler(3), queue_address(3, 2), value);
+    finish_run();
+  endtask
+
+  task automatic test_backpressure();
+    reset_slice(16);
+    traffic_enable = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      queue_count[port] = 16;
+      port_limit[port] = 1200;
+      mac_delay[port] = 2;
+      mac_jitter[port] = 8;
+    end
+    cells_low = 1;
+    cells_high = 6;
+    interleave = 4;
+    alloc_percent = 70;
+    pool_limit = 8;
+
+    // long stretches of deq_ready low with the buffer near full
+    deq_mode = 2;
+    deq_low_low = 300;
+    deq_low_high = 800;
+    deq_high_low = 20;
+    deq_high_high = 80;
+    out_mode = 1;
+    out_percent = 50;
+    for (int round = 0; round < 40; round++) begin
+      wait_cycles(250);
+      check_register(TARGET_BUFMGR, 16'h0000);
+      check_register(TARGET_TOP, 16'h0021);
+      check_register(scheduler(round % 4), queue_address(0, round % 16));
+    end
+    $display("bench: buffer holds %0d cells, %0d dropped cells settled", reference.total_backlog(), reference.certain_drop_total);
+
+    // the packet buffer acknowledges each cell only after reading it
+    deq_mode = 4;
+    deq_read_cycles = 3;
+    wait_cycles(1500);
+
+    // a MAC holding its credits stops its port
+    deq_mode = 0;
+    out_mode = 0;
+    mac_hold[2] = 1'b1;
+    wait_cycles(400);
+    if (reference.port_backlog(2) > 0) expect_register(TARGET_TOP, 16'h0016, 0);
+    mac_hold[2] = 1'b0;
+    wait_cycles(400);
+
+    // a held response blocks further requests
+    out_mode = 2;
+    fork
+      check_register(TARGET_TOP, 16'h0020);
+    join_none
+    wait_cycles(200);
+    out_mode = 0;
+    wait_cycles(20);
+    finish_run();
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    logic [63:0] response;
+    int sent_before;
+    int queues[4];
+    reset_slice(16);
+    queues = '{0, 1, 37, 63};
+
+    // reset values
+    check_register(TARGET_TOP, 16'h0000);
+    check_register(TARGET_TOP, 16'h0001);
+    for (int port = 0; port < PORTS; port++) begin
+      check_register(TARGET_TOP, 16'(16'h0010 + port));
+      check_register(TARGET_TOP, 16'(16'h0014 + port));
+    end
+    check_quiet();
+    check_register(TARGET_BIST, 16'h0000);
+    check_register(TARGET_BIST, 16'h0001);
+    check_register(TARGET_BIST, 16'h0002);
+    check_register(TARGET_BIST, 16'h0100);
+    check_register(TARGET_BIST, 16'h011F);
+    check_register(TARGET_BUFMGR, BIST_RESULT_BASE);
+    check_register(TARGET_BUFMGR, 16'(BIST_RESULT_BASE + 23));
+    for (int port = 0; port < PORTS; port++) begin
+      foreach (queues[index]) begin
+        for (int base = 0; base <= 6; base++) check_register(scheduler(port), queue_address(base, queues[index]));
+        expect_register(scheduler(port), queue_address(8, queues[index]), 16320);
+        expect_register(scheduler(port), queue_address(9, queues[index]), 0);
+      end
+      check_register(scheduler(port), 16'h1000);
+      check_register(scheduler(port), BIST_RESULT_BASE);
+      check_register(scheduler(port), 16'(BIST_RESULT_BASE + 1));
+    end
+
+    // writes keep only their fields
+    write_register(TARGET_TOP, 16'h0012, 32'hFFFFFF28);
+    check_register(TARGET_TOP, 16'h0012);
+    check_register(TARGET_TOP, 16'h0016);
+    write_register(TARGET_TOP, 16'h0012, 32'd20);
+    check_register(TARGET_TOP, 16'h0016);
+    write_register(TARGET_TOP, 16'h0012, CREDIT_LIMIT_RESET);
+    check_register(TARGET_TOP, 16'h0016);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int base = 2; base <= 6; base++) begin
+        write_register(scheduler(port), queue_address(base, 37 + port), 32'hFFFFFFF0 | (base + port));
+        check_register(scheduler(port), queue_address(base, 37 + port));
+      end
+      write_register(scheduler(port), 16'h1000, 32'hFFFF1234 + port);
+      check_register(scheduler(port), 16'h1000);
+      write_register(scheduler(port), 16'h1000, CELLS);
+    end
+
+    // writes to read-only registers are refused
+    write_register(TARGET_TOP, 16'h0000, 32'h12345678);
+    write_register(TARGET_TOP, 16'h0001, 32'hF);
+    write_register(TARGET_TOP, 16'h0015, 32'h5);
+    write_register(TARGET_TOP, 16'h0020, 32'h5);
+    write_register(TARGET_TOP, 16'h0021, 32'h5);
+    write_register(TARGET_BUFMGR, 16'h0000, 32'h5);
+    write_register(TARGET_BUFMGR, 16'h0003, 32'h5);
+    write_register(TARGET_BUFMGR, 16'h0011, 32'h5);
+    write_register(TARGET_BUFMGR, 16'(BIST_RESULT_BASE + 7), 32'h5);
+    write_register(TARGET_BIST, 16'h0001, 32'h5);
+    write_register(TARGET_BIST, 16'h0002, 32'h5);
+    write_register(TARGET_BIST, 16'h0105, 32'h5);
+    for (int base = 0; base <= 9; base++) begin
+      if (base >= 2 && base <= 6) continue;
+      write_register(scheduler(1), queue_address(base, 12), 32'h3);
+      check_register(scheduler(1), queue_address(base, 12));
+    end
+    write_register(scheduler(2), BIST_RESULT_BASE, 32'h3);
+    check_register(TARGET_TOP, 16'h0000);
+    check_register(TARGET_TOP, 16'h0015);
+    check_register(TARGET_BUFMGR, 16'h0000);
+
+    // unknown targets, opcodes and addresses
+    configure(OPCODE_READ, 4'd3, 16'h0000, '0, CHECK_MODEL, '0, '0, response);
+    configure(OPCODE_WRITE, 4'd8, 16'h0000, 32'h1, CHECK_MODEL, '0, '0, response);
+    configure(OPCODE_READ, 4'd15, 16'h0001, '0, CHECK_MODEL, '0, '0, response);
+    configure(2'd2, TARGET_TOP, 16'h0000, '0, CHECK_MODEL, '0, '0, response);
+    configure(2'd3, TARGET_TOP, 16'h0010, 32'h7, CHECK_MODEL, '0, '0, response);
+    configure(2'd3, scheduler(0), queue_address(2, 1), 32'h7, CHECK_MODEL, '0, '0, response);
+    check_register(scheduler(0), queue_address(2, 1));
+    check_register(TARGET_TOP, 16'h0010);
+    check_register(TARGET_TOP, 16'h0002);
+    check_register(TARGET_TOP, 16'h0018);
+    check_register(TARGET_TOP, 16'h0022);
+    check_register(TARGET_BUFMGR, 16'h0005);
+    check_register(TARGET_BUFMGR, 16'h0014);
+    check_register(TARGET_BUFMGR, 16'(BIST_RESULT_BASE + 24));
+    check_register(TARGET_BIST, 16'h0003);
+    check_register(TARGET_BIST, 16'h0120);
+    check_register(scheduler(0), queue_address(0, 64));
+    check_register(scheduler(1), queue_address(2, 200));
+    check_register(scheduler(2), queue_address(10, 0));
+    check_register(scheduler(3), 16'h1001);
+    check_register(scheduler(3), 16'(BIST_RESULT_BASE + 2));
+    write_register(scheduler(3), queue_address(3, 64), 32'h1);
+    write_register(TARGET_BIST, 16'h0000, 32'h0);
+    check_register(TARGET_BIST, 16'h0001);
+
+    // counters read while traffic changes them
+    traffic_enable = 1'b1;
+    cells_low = 1;
+    cells_high = 3;
+    interleave = 3;
+    deq_mode = 1;
+    deq_percent = 85;
+    out_mode = 1;
+    out_percent = 60;
+    for (int round = 0; round < 24; round++) begin
+      check_register(TARGET_TOP, 16'h0020);
+      check_register(TARGET_TOP, 16'h0021);
+      check_register(TARGET_BUFMGR, 16'h0000);
+      check_register(TARGET_BUFMGR, 16'(1 + round % 4));
+      check_register(TARGET_TOP, 16'(16'h0014 + round % 4));
+      check_register(scheduler(round % 4), queue_address(0, round % 16));
+      check_register(scheduler(round % 4), queue_address(1, round % 16));
+    end
+    out_mode = 0;
+
+    // configuration of a queue while it is served and refreshed
+    traffic_enable = 1'b0;
+    drain(6000);
+    write_register(scheduler(1), queue_address(4, 2), 1024);
+    write_register(scheduler(1), queue_address(5, 2), 4);
+    traffic_enable = 1'b1;
+    for (int port = 0; port < PORTS; port++) port_weight[port] = 0;
+    port_weight[1] = 1;
+    queue_first[1] = 2;
+    queue_count[1] = 1;
+    port_limit[1] = 40;
+    bytes_fixed = 127;
+    wait_cycles(400);
+    for (int round = 0; round < 12; round++) begin
+      write_register(scheduler(1), queue_address(5, 2), 4);
+      write_register(scheduler(1), queue_address(3, 2), round % 8);
+      write_register(scheduler(1), queue_address(6, 2), 200 + round);
+      write_register(scheduler(1), queue_address(4, 2), 1024);
+    end
+    check_register(scheduler(1), queue_address(3, 2));
+    check_register(scheduler(1), queue_address(6, 2));
+    if (slot_cells[QUEUES_PER_PORT + 2] == 0) fail("config: shaped queue sent nothing");
+
+    // rate 0 and burst 0: at most one more grant, then tokens stay negative
+    write_register(scheduler(1), queue_address(4, 2), 0);
+    write_register(scheduler(1), queue_address(5, 2), 0);
+    wait_cycles(300);
+    sent_before = slot_cells[QUEUES_PER_PORT + 2];
+    wait_cycles(1000);
+    if (slot_cells[QUEUES_PER_PORT + 2] != sent_before) fail($sformatf("config: queue with rate 0 and burst 0 sent %0d cells", slot_cells[QUEUES_PER_PORT + 2] - sent_before));
+    read_register(scheduler(1), queue_address(7, 2), value);
+    if (!value[19]) fail($sformatf("config: TOKENS 0x%05x of a starved queue is not negative", value[19:0]));
+    write_register(scheduler(1), queue_address(4, 2), 12'hFFF);
+    wait_cycles(600);
+    if (slot_cells[QUEUES_PER_PORT + 2] == sent_before) fail("config: queue did not resume with its shaper off");
+    finish_run();
+  endtask
+
+  task automatic test_secded();
+    int bank;
+    int macro;
+    int address;
+    int half;
+    int first;
+    int quiet;
+    logic [31:0] value;
+    reset_slice(16);
+    block_port(0);
+
+    // single error in the link entry of cell A, written when B links behind it
+    send_packet(0, 7, 1, 63, 0);
+    wait_directed(200);
+    first = directed_log[directed_log.size() - 1];
+    link_location(first, bank, macro, address, half);
+    set_flip($sformatf("g_bank[%0d]", bank), $sformatf("g_link[%0d]", macro), address, 64'd1 << (32 * half + 3));
+    send_packet(0, 7, 1, 63, 4);
+    send_packet(0, 7, 1, 63, 4);
+    wait_directed(200);
+    wait_cycles(60);
+    if (tm_macro_fault_pkg::flip_enable) fail($sformatf("secded: no write reached the link word of pointer 0x%03x", first));
+    clear_faults();
+    reference.link_corrected_low = 1;
+    reference.link_corrected_high = 1;
+    unblock_port(0);
+    wait_cycles(200);
+    check_register(TARGET_BUFMGR, 16'h0010);
+    check_register(TARGET_BUFMGR, 16'h0011);
+
+    // double error in the cell of the first cell of a three-cell packet
+    drain(4000);
+    block_port(0);
+    directed_log.delete();
+    send_packet(0, 9, 1, 63, 0);
+    directed[0].eop = 1'b0;
+    directed[0].cells = 3;
+    wait_directed(200);
+    first = directed_log[0];
+    link_location(first, bank, macro, address, half);
+    set_flip($sformatf("g_bank[%0d]", bank), $sformatf("g_link[%0d]", macro), address, (64'd1 << (32 * half + 3)) | (64'd1 << (32 * half + 9)));
+    begin
+      cell_t entry;
+      entry = '{default: 0};
+      entry.port = 0;
+      entry.queue = 9;
+      entry.bytes = 255;
+      entry.cells = 3;
+      entry.pointer = -1;
+      entry.delay = 4;
+      directed.push_back(entry);
+      entry.eop = 1'b1;
+      entry.bytes = 17;
+      entry.delay = 0;
+      directed.push_back(entry);
+    end
+    send_packet(0, 9, 1, 40, 2);
+    send_packet(0, 10, 1, 50, 2);
+    send_packet(0, 10, 2, 60, 2);
+    wait_directed(300);
+    wait_cycles(60);
+    if (tm_macro_fault_pkg::flip_enable) fail($sformatf("secded: no write reached the link word of pointer 0x%03x", first));
+    clear_faults();
+    reference.expect_uncorrectable(first);
+    reference.link_uncorrectable_low = 1;
+    reference.link_uncorrectable_high = 1;
+    unblock_port(0);
+    wait_cycles(200);
+    if (!reference.stopped[9]) fail("secded: queue 9 of port 0 did not stop on its uncorrectable link entry");
+    check_register(scheduler(0), queue_address(9, 9));
+    check_register(TARGET_BUFMGR, 16'h0011);
+
+    // later packets of the stopped queue are dropped, other queues flow
+    send_packet(0, 9, 2, 10, 0);
+    send_packet(0, 10, 3, 20, 0);
+    send_packet(0, 9, 1, 30, 0);
+    send_packet(0, 10, 1, 30, 0);
+    wait_directed(300);
+    wait_cycles(100);
+    check_register(scheduler(0), queue_address(1, 9));
+    check_register(scheduler(0), queue_address(0, 10));
+    check_register(TARGET_BUFMGR, 16'h0000);
+    drain(4000);
+    check_quiet();
+
+    // free-list slots spoilt by the sweep: one double and one single error
+    reset_with_flip("g_bank[1]", "g_free[1]", 127, (64'd1 << 2) | (64'd1 << 7) | (64'd1 << 18));
+    reference.free_corrected_low = 1;
+    reference.free_corrected_high = 1;
+    reference.free_uncorrectable_low = 1;
+    reference.free_uncorrectable_high = 1;
+    reference.free_count_slack = 1;
+    pool_limit = CELLS;
+    quiet = 0;
+    for (int waited = 0; waited < 6000 && quiet < 100; waited++) begin
+      wait_cycles(1);
+      quiet = alloc_valid ? 0 : quiet + 1;
+    end
+    $display("bench: %0d pointers allocated after the free-list errors", reference.allocated_total);
+    if (reference.allocated_total != CELLS - 1) fail($sformatf("secded: %0d pointers allocated, expected %0d with one slot discarded", reference.allocated_total, CELLS - 1));
+    check_register(TARGET_BUFMGR, 16'h0012);
+    check_register(TARGET_BUFMGR, 16'h0013);
+
+    // recycle every pointer through the queues
+    pool_limit = 4;
+    traffic_enable = 1'b1;
+    for (int waited = 0; waited < 12000 && pool.size() > 4; waited++) wait_cycles(1);
+    finish_run();
+  endtask
+
+  task automatic test_resets();
+    int length;
+    int found;
+    logic [63:0] response;
+    for (int round = 0; round < 4; round++) begin
+      length = (round == 0) ? 16 : (round == 1) ? MINIMUM_RESET : random_range(MINIMUM_RESET, 60);
+      $display("bench: reset round %0d, rst_n low for %0d cycles", round, length);
+
+      // requests and credits waiting through the reset
+      credit_in_reset = 1'b1;
+      traffic_enable = 1'b1;
+      reset_remaining = length;
+      wait_cycles(2);
+      fork
+        expect_register(TARGET_TOP, 16'h0014, CREDIT_LIMIT_RESET);
+      join_none
+      wait_cycles(length);
+      credit_in_reset = 1'b0;
+      for (int waited = 0; waited < RISE_LIMIT + 40 && !streams_up; waited++) wait_cycles(1);
+      if (!streams_up) fail("streams not up after reset");
+      wait_cycles(50);
+      for (int port = 0; port < PORTS; port++) check_register(TARGET_TOP, 16'(16'h0014 + port));
+
+      // configuration that the next reset must clear
+      write_register(TARGET_TOP, 16'h0011, 20);
+      write_register(scheduler(0), queue_address(2, 3), 2);
+      write_register(scheduler(2), queue_address(3, 7), 5);
+      write_register(scheduler(1), 16'h1000, 100);
+      cells_low = 1;
+      cells_high = 4;
+      interleave = 3;
+      deq_mode = 1;
+      deq_percent = 70;
+      wait_cycles(random_range(300, 900));
+      check_register(TARGET_TOP, 16'h0011);
+    end
+
+    // mid-traffic reset, then every register back to its reset value
+    reset_slice(MINIMUM_RESET);
+    traffic_enable = 1'b0;
+    check_register(TARGET_TOP, 16'h0011);
+    check_register(scheduler(0), queue_address(2, 3));
+    check_register(scheduler(2), queue_address(3, 7));
+    check_register(scheduler(1), 16'h1000);
+    check_register(TARGET_TOP, 16'h0020);
+
+    // a link word that only the sweep wrote, read for a queue of one cell
+    reset_with_flip("g_bank[0]", "g_link[3]", 127, (64'd1 << 3) | (64'd1 << 9) | (64'd1 << 35) | (64'd1 << 41));
+    reference.link_uncorrectable_high = 2;
+    pool_limit = CELLS;
+    found = -1;
+    for (int waited = 0; waited < 6000 && found < 0; waited++) begin
+      wait_cycles(1);
+      if (pool_has(12'hFF8)) found = 12'hFF8;
+      else if (pool_has(12'hFFC)) found = 12'hFFC;
+    end
+    pool_limit = 4;
+    if (found < 0) fail("resets: pointers 0xff8 and 0xffc never allocated");
+    else begin
+      send_cell_with(2, 5, found);
+      wait_directed(100);
+      wait_cycles(100);
+      send_packet(2, 5, 2, 30, 0);
+      send_packet(2, 5, 1, 30, 0);
+      wait_directed(100);
+      wait_cycles(100);
+      if (reference.stopped[2 * QUEUES_PER_PORT + 5]) fail("resets: queue stopped on a link word never written since reset");
+      check_register(scheduler(2), queue_address(9, 5));
+      check_register(scheduler(2), queue_address(0, 5));
+      if (slot_cells[2 * QUEUES_PER_PORT + 5] < 4) fail("resets: queue 5 of port 2 did not send its cells");
+    end
+    traffic_enable = 1'b1;
+    cells_low = 1;
+    cells_high = 3;
+    for (int waited = 0; waited < 12000 && pool.size() > 4; waited++) wait_cycles(1);
+    finish_run();
+  endtask
+
+  task automatic test_hazards();
+    int collisions;
+    reset_slice(16);
+    collisions = tm_macro_fault_pkg::collisions;
+
+    // one queue refilled at every distance from its last grant
+    for (int gap = 0; gap < 24; gap++) begin
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        send_packet(0, 1, 1, 40, 0);
+        send_packet(0, 1, 1, 41, gap);
+        if (repeat_index == 2) send_packet(0, 1, 1, 42, gap / 2);
+        wait_directed(200);
+        wait_cycles(30);
+      end
+    end
+
+    // two cells queued, a third arriving at every distance
+    for (int gap = 0; gap < 16; gap++) begin
+      send_packet(1, 2, 1, 10, 0);
+      send_packet(1, 2, 1, 11, 0);
+      send_packet(1, 2, 1, 12, gap);
+      send_packet(3, 2, 2, 13, gap / 3);
+      wait_directed(200);
+      wait_cycles(30);
+    end
+
+    // packets of two queues interleaved on one port
+    for (int round = 0; round < 20; round++) begin
+      cell_t entry;
+      int cells_a;
+      int cells_b;
+      cells_a = random_range(2, 6);
+      cells_b = random_range(2, 6);
+      for (int index = 0; index < 6; index++) begin
+        for (int queue = 2; queue <= 3; queue++) begin
+          int cells;
+          cells = (queue == 2) ? cells_a : cells_b;
+          if (index < cells) begin
+            entry = '{default: 0};
+            entry.port = 1;
+            entry.queue = queue;
+            entry.sop = (index == 0);
+            entry.eop = (index == cells - 1);
+            entry.bytes = 200;
+            entry.cells = cells;
+            entry.pointer = -1;
+            entry.delay = random_range(0, 2);
+            directed.push_back(entry);
+          end
+        end
+      end
+      wait_directed(400);
+    end
+    wait_cycles(100);
+
+    // many queues with interleaved multi-cell packets
+    traffic_enable = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      queue_first[port] = 0;
+      queue_count[port] = 64;
+      port_limit[port] = 300;
+    end
+    cells_low = 1;
+    cells_high = 5;
+    interleave = 16;
+    deq_mode = 1;
+    deq_percent = 90;
+    wait_cycles(5000);
+    $display("bench: %0d reads met a write of their word", tm_macro_fault_pkg::collisions - collisions);
+    reference.collision_slack = tm_macro_fault_pkg::collisions - collisions_at_reset;
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run selection
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    wait (reference != null);
+    if ($test$plusargs("verbose")) reference.verbose = 1'b1;
+    @(negedge clk);
+    $display("bench: test %s", test_name);
+    case (test_name)
+      "workload": test_workload();
+      "single_queue": test_single_queue();
+      "bist": test_bist();
+      "admission": test_admission();
+      "shaping": test_shaping();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "secded": test_secded();
+      "resets": test_resets();
+      "hazards": test_hazards();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
