@@ -103,7 +103,7 @@ Enqueue
      - Cell pointer, allocated and not yet enqueued
    * - 17:12
      - queue
-     - Queue within the port, 0 to 63
+     - Queue within the port, 0 to 39
    * - 19:18
      - port
      - Egress port, 0 to 3
@@ -126,7 +126,7 @@ Enqueue
      - packet cells
      - Cells in the packet minus one (1 to 64 cells), read on the first cell only
 
-Bits 33:20 form the cell metadata, which the link memory stores and the dequeue stream returns. The cells of one packet enter one queue in order, without cells of another packet of that queue between them. A packet of one cell has sop and eop both set.
+Each port has 40 queues (``QUEUES_PER_PORT``). A cell for queue 40 to 63 is dropped as if admission had refused it, and its pointer goes back to the free list, but no drop counter counts it. Bits 33:20 form the cell metadata, which the link memory stores and the dequeue stream returns. The cells of one packet enter one queue in order, without cells of another packet of that queue between them. A packet of one cell has sop and eop both set.
 
 The slice accepts one enqueue each cycle. ``enq_ready`` is low during reset and the reset sweep, from the second cycle after a BIST start until the next reset, and for single cycles in which a configuration access needs the queue tables (at most one cycle in each configuration access).
 
@@ -316,7 +316,7 @@ Link errors are counted on every link read, used or not, except a read that meet
 Queue scheduler (targets 4 to 7)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The low byte of a per-queue address is the queue, 0 to 63. An address with a queue of 64 or more is answered with the error bit.
+The low byte of a per-queue address is the queue, 0 to 39. An address with a queue of 40 or more is answered with the error bit.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ package tm_pkg;
 
   // sizes
   localparam int PORTS = 4;
-  localparam int QUEUES_PER_PORT = 64;
+  localparam int QUEUES_PER_PORT = 40;
   localparam int QUEUE_WIDTH = 6;
   localparam int PORT_WIDTH = 2;
   localparam int POINTER_WIDTH = 12;

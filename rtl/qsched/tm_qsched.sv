@@ -81,6 +81,7 @@ module tm_qsched
   logic [QUEUES_PER_PORT-1:0]                    tokens_ok;
   logic [QUEUES_PER_PORT-1:0]                    deficit_ok;
   logic [QUEUES_PER_PORT-1:0][15:0]              tag;
+  logic [QUEUES_PER_PORT-1:0][7:0]               tag_behind;
   logic [QUEUES_PER_PORT-1:0][2:0]               weight_shift;
   logic [QUEUES_PER_PORT-1:0][COUNT_WIDTH-1:0]   depth;
   logic [QUEUES_PER_PORT-1:0][POINTER_WIDTH-1:0] queue_head_pointer;
@@ -230,6 +231,7 @@ module tm_qsched
     .tokens_ok(tokens_ok),
     .deficit_ok(deficit_ok),
     .tag(tag),
+    .tag_behind(tag_behind),
     .weight_shift(weight_shift),
     .depth(depth),
     .queue_head_pointer(queue_head_pointer),
@@ -255,6 +257,7 @@ module tm_qsched
     .tokens_ok(tokens_ok),
     .deficit_ok(deficit_ok),
     .tag(tag),
+    .tag_behind(tag_behind),
     .weight_shift(weight_shift),
     .depth(depth),
     .head_pointer(queue_head_pointer),

@@ -1,7 +1,7 @@
 // Smallest finish tag among eight
 module tm_qsched_group_minimum (
   input  logic [7:0]       valid,
-  input  logic [7:0][15:0] tag,
+  input  logic [7:0][7:0]  behind,
   output logic [7:0]       winner,
   output logic             found
 );
@@ -11,16 +11,14 @@ module tm_qsched_group_minimum (
   logic [7:0]      lowest;
   logic            strict_found;
 
-  // Compare every pair modulo 2^16, ties to the lower index. Entry j is
-  // behind entry i when tag[j] - tag[i] is negative.
+  // Order every pair, ties to the lower index. Entry j is behind entry i
+  // when tag[j] - tag[i] is negative modulo 2^16, given for j above i.
   always_comb begin
     beats = '0;
     for (int i = 0; i < 8; i++) begin
       for (int j = i + 1; j < 8; j++) begin
-        logic behind;
-        behind = tag[j][15] ^ tag[i][15] ^ (tag[j][14:0] < tag[i][14:0]);
-        beats[i][j] = ~behind;
-        beats[j][i] = behind;
+        beats[i][j] = ~behind[i][j];
+        beats[j][i] = behind[i][j];
       end
     end
   end

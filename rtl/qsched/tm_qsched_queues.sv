@@ -48,6 +48,7 @@ module tm_qsched_queues
   output logic [QUEUES_PER_PORT-1:0]                     tokens_ok,
   output logic [QUEUES_PER_PORT-1:0]                     deficit_ok,
   output logic [QUEUES_PER_PORT-1:0][15:0]               tag,
+  output logic [QUEUES_PER_PORT-1:0][7:0]                tag_behind,
   output logic [QUEUES_PER_PORT-1:0][2:0]                weight_shift,
   output logic [QUEUES_PER_PORT-1:0][COUNT_WIDTH-1:0]    depth,
   output logic [QUEUES_PER_PORT-1:0][POINTER_WIDTH-1:0]  queue_head_pointer,
@@ -107,6 +108,21 @@ module tm_qsched_queues
       virtual_time <= granted_start;
     end
   end
+
+  // keep the order of the tags for the selector
+  tm_qsched_tag_order u_tag_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tag(tag),
+    .grant_valid(issued_valid),
+    .grant_queue(issued_queue),
+    .backlog_valid(enqueue_valid & enqueue_head),
+    .backlog_queue(enqueue_queue),
+    .backlog_from_grant(grant_valid & ~granted_lag[15]),
+    .virtual_time(virtual_time),
+    .granted_tag(granted_tag),
+    .behind(tag_behind)
+  );
 
   // follow each grant to its next head
   always_ff @(posedge clk) begin

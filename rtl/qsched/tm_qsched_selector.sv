@@ -13,6 +13,7 @@ module tm_qsched_selector
   input  logic [QUEUES_PER_PORT-1:0]                     tokens_ok,
   input  logic [QUEUES_PER_PORT-1:0]                     deficit_ok,
   input  logic [QUEUES_PER_PORT-1:0][15:0]               tag,
+  input  logic [QUEUES_PER_PORT-1:0][7:0]                tag_behind,
   input  logic [QUEUES_PER_PORT-1:0][2:0]                weight_shift,
   input  logic [QUEUES_PER_PORT-1:0][COUNT_WIDTH-1:0]    depth,
   input  logic [QUEUES_PER_PORT-1:0][POINTER_WIDTH-1:0]  head_pointer,
@@ -58,7 +59,8 @@ module tm_qsched_selector
   logic [SLOTS-1:0]                      first_eligible;
   logic [SLOTS-1:0]                      second_eligible;
   logic [SLOTS-1:0][15:0]                slot_tag;
-  logic [SLOTS-1:0]                      slot_mark;
+  logic [SLOTS-1:0][7:0]                 slot_behind;
+  logic [SLOTS-1:0][COUNT_WIDTH-1:0]     slot_depth;
   logic [SLOTS-1:0]                      slot_returning;
   logic [SLOTS-1:0][2:0]                 slot_weight_shift;
   logic [SLOTS-1:0][POINTER_WIDTH-1:0]   slot_pointer;
@@ -71,7 +73,9 @@ module tm_qsched_selector
   // second level
   logic [7:0]                            group_valid;
   logic [7:0][15:0]                      group_tag;
+  logic [7:0][7:0]                       group_behind;
   logic [7:0][2:0]                       group_index;
+  logic [7:0][COUNT_WIDTH-1:0]           group_depth;
   logic [7:0]                            group_mark;
   logic [7:0]                            group_returning;
   logic [7:0][2:0]                       group_weight_shift;
@@ -97,7 +101,8 @@ module tm_qsched_selector
     first_eligible = '0;
     second_eligible = '0;
     slot_tag = '0;
-    slot_mark = '0;
+    slot_behind = '0;
+    slot_depth = '0;
     slot_returning = '0;
     slot_weight_shift = '0;
     slot_pointer = '0;
@@ -133,7 +138,8 @@ module tm_qsched_selector
       second_eligible[q] = second_head & ~stopped[q] & locked_ok;
 
       slot_tag[q] = tag[q];
-      slot_mark[q] = depth[q] > mark_threshold;
+      slot_behind[q] = tag_behind[q];
+      slot_depth[q] = depth[q];
       slot_returning[q] = due_hit & return_due_expect;
       slot_weight_shift[q] = weight_shift[q];
       slot_pointer[q] = head_pointer[q];
@@ -147,7 +153,7 @@ module tm_qsched_selector
 
     tm_qsched_group_minimum u_minimum (
       .valid(first_eligible[g*8 +: 8]),
-      .tag(slot_tag[g*8 +: 8]),
+      .behind(slot_behind[g*8 +: 8]),
       .winner(first_winner[g*8 +: 8]),
       .found(unused_found)
     );
@@ -166,7 +172,7 @@ module tm_qsched_selector
     group_valid = '0;
     group_tag = '0;
     group_index = '0;
-    group_mark = '0;
+    group_depth = '0;
     group_returning = '0;
     group_weight_shift = '0;
     group_pointer = '0;
@@ -177,7 +183,7 @@ module tm_qsched_selector
           group_valid[g] = group_valid[g] | second_eligible[g*8+i];
           group_tag[g] = group_tag[g] | slot_tag[g*8+i];
           group_index[g] = group_index[g] | 3'(i);
-          group_mark[g] = group_mark[g] | slot_mark[g*8+i];
+          group_depth[g] = group_depth[g] | slot_depth[g*8+i];
           group_returning[g] = group_returning[g] | slot_returning[g*8+i];
           group_weight_shift[g] = group_weight_shift[g] | slot_weight_shift[g*8+i];
           group_pointer[g] = group_pointer[g] | slot_pointer[g*8+i];
@@ -187,10 +193,27 @@ module tm_qsched_selector
     end
   end
 
+  // mark a group winner deeper than the threshold
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_mark[g] = group_depth[g] > mark_threshold;
+    end
+  end
+
+  // order the group winners by tag modulo 2^16
+  always_comb begin
+    group_behind = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        group_behind[i][j] = group_tag[j][15] ^ group_tag[i][15] ^ (group_tag[j][14:0] < group_tag[i][14:0]);
+      end
+    end
+  end
+
   // pick among the group winners
   tm_qsched_group_minimum u_second (
     .valid(group_valid),
-    .tag(group_tag),
+    .behind(group_behind),
     .winner(second_winner),
     .found(second_found)
   );

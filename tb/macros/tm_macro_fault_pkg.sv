@@ -19,6 +19,36 @@ package tm_macro_fault_pkg;
   // count of reads that met a write to the same word on the same edge
   int unsigned collisions = 0;
 
+  // Table of stuck words, one entry per macro at most. Bump
+  // table_generation after changing the table, so that each model finds
+  // its own entry again.
+  localparam int TABLE_ENTRIES = 40;
+  int unsigned table_generation = 0;
+  bit table_enable [TABLE_ENTRIES];
+  string table_scope [TABLE_ENTRIES];
+  string table_name [TABLE_ENTRIES];
+  int unsigned table_address [TABLE_ENTRIES];
+  logic [63:0] table_mask [TABLE_ENTRIES];
+  logic [63:0] table_value [TABLE_ENTRIES];
+
+  // clear the table
+  function automatic void table_clear();
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      table_enable[entry] = 1'b0;
+      table_scope[entry] = "";
+      table_name[entry] = "";
+    end
+    table_generation = table_generation + 1;
+  endfunction
+
+  // the first enabled entry whose two strings occur in the path, or -1
+  function automatic int table_entry(string path);
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      if (table_enable[entry] && contains(path, table_scope[entry]) && contains(path, table_name[entry])) return entry;
+    end
+    return -1;
+  endfunction
+
   function automatic bit contains(string path, string part);
     int path_length;
     int part_length;

@@ -16,6 +16,8 @@ module tm_regfile_model #(
 
   logic [63:0] memory [WORDS];
   logic [63:0] stored;
+  int          own_entry = -1;
+  int unsigned seen_generation = 0;
 
   // fill with random contents, as after power-up
   initial begin
@@ -36,6 +38,13 @@ module tm_regfile_model #(
       if (tm_macro_fault_pkg::stuck_enable && tm_macro_fault_pkg::stuck_address == address) begin
         result = (result & ~tm_macro_fault_pkg::stuck_mask) | (tm_macro_fault_pkg::stuck_value & tm_macro_fault_pkg::stuck_mask);
       end
+    end
+    if (seen_generation != tm_macro_fault_pkg::table_generation) begin
+      own_entry = tm_macro_fault_pkg::table_entry($sformatf("%m"));
+      seen_generation = tm_macro_fault_pkg::table_generation;
+    end
+    if (own_entry >= 0 && tm_macro_fault_pkg::table_address[own_entry] == address) begin
+      result = (result & ~tm_macro_fault_pkg::table_mask[own_entry]) | (tm_macro_fault_pkg::table_value[own_entry] & tm_macro_fault_pkg::table_mask[own_entry]);
     end
     return result;
   endfunction
