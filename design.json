@@ -22,6 +22,7 @@
     "rtl/qsched/tm_qsched_registers.sv",
     "rtl/qsched/tm_qsched_selector.sv",
     "rtl/qsched/tm_qsched_shaper.sv",
+    "rtl/qsched/tm_qsched_tag_order.sv",
     "rtl/slice/tm_bist_sequencer.sv",
     "rtl/slice/tm_config_decoder.sv",
     "rtl/slice/tm_credit_counter.sv",

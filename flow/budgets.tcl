@@ -16,20 +16,29 @@ set budget_default_input 0.50
 # path's period is split between the levels as below (inside shares of
 # the source partition, the top, and the sink partition).
 #
-#   candidate:  tm_qsched cand_* 0.15 | top port selector and grant register 0.85
+#   candidate:  tm_qsched cand_* 0.25 | top port selector and grant register 0.75
 #   link read:  top grant register 0.35 | tm_bufmgr decode, test mux, macro address 0.65
-#   head:       tm_bufmgr return_* 0.10 | top hazard tracker 0.45 | tm_qsched head_* 0.45
+#   head:       tm_bufmgr return_* 0.20 | top hazard tracker 0.30 | tm_qsched head_* 0.50
 #
 # The shares hold for the outer copies u_qsched0 and u_qsched3, whose
 # pins lie about 165 um from the port selector at the centre of the band.
+# A register's clock-to-output at SS is 120 to 180 ps, so no output that
+# leaves a register gets less than 20% inside.
+#
+# The grant and the allocation handshake reach registers through decode
+# logic (the grant updates the granted queue's state), so the top keeps
+# only its register and wire, 30% and 35%.
 set budget_ports {
     tm_qsched {
-        output cand_*   0.85
-        input  head_*   0.55
+        output cand_*   0.75
+        input  head_*   0.50
+        input  grant_*  0.30
+        output ready    0.70
     }
     tm_bufmgr {
         input  link_read_* 0.35
-        output return_*    0.90
+        output return_*    0.80
+        input  alloc_*     0.35
     }
 }
 

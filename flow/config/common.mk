@@ -28,6 +28,7 @@ export LEVEL_SDC = $(SDC_FILE)
 # Floorplan
 export FOOTPRINT_TCL = $(REPO)/flow/hooks/pins.tcl
 export MACRO_PLACEMENT_TCL = $(REPO)/flow/hooks/macros.tcl
+export PRE_FLOORPLAN_TCL = $(REPO)/flow/hooks/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(REPO)/flow/hooks/floorplan.tcl
 export POST_PDN_TCL = $(REPO)/flow/hooks/post_pdn.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -36,8 +37,10 @@ export TIE_SEPARATION = 0
 
 # Placement
 export PLACE_DENSITY ?= 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/hooks/scan_stitch.tcl
+export SCAN_STITCH ?= 1
 export PRE_RESIZE_TCL = $(REPO)/flow/hooks/pre_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/hooks/post_place.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,62 @@
+# Buffer-manager partition constraints
+
+# The flow names the repository in REPO; sign-off reads from its root.
+if {[info exists ::env(REPO)]} {
+    set constraint_root $::env(REPO)
+} else {
+    set constraint_root [pwd]
+}
+source $constraint_root/constraints/common.tcl
+
+set mode [constraint_mode]
+
+# Clock
+if {$mode in {func mbist}} {
+    set period $constraint_period_func
+} else {
+    set period $constraint_period_test
+}
+create_clock -name clk -period $period [ports_of clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls
+# test_mode and scan_en are set before a test starts and held through
+# it (scan_en changes only between shift and capture, with the clock
+# slow), so each mode holds them constant.
+switch $mode {
+    func {
+        set_case_analysis 0 [ports_of test_mode]
+        set_case_analysis 0 [ports_of scan_en]
+    }
+    shift {
+        set_case_analysis 1 [ports_of test_mode]
+        set_case_analysis 1 [ports_of scan_en]
+    }
+    capture {
+        set_case_analysis 1 [ports_of test_mode]
+        set_case_analysis 0 [ports_of scan_en]
+    }
+    mbist {
+        set_case_analysis 0 [ports_of test_mode]
+        set_case_analysis 0 [ports_of scan_en]
+        # mbist holds the BIST mode of every collar at 1. The macro select
+        # behind it is a register, so the test mux itself is timed both
+        # ways here and in func.
+        set_case_analysis 1 [ports_of bist_mode]
+    }
+}
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [data_ports input]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [ports_of {test_mode scan_en}]
+set_load 6.0 [all_outputs]
+
+# Port budgets
+partition_port_budgets tm_bufmgr clk $period
+
+# Derates
+ocv_derates
+# The register files have only a typical view.
+set_timing_derate -early -cell_delay 0.90 [lib_cells_of */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [lib_cells_of */fakeregfile_128x64]

@@ -1,0 +1,79 @@
+# Slice top constraints
+
+# The flow names the repository in REPO; sign-off reads from its root.
+if {[info exists ::env(REPO)]} {
+    set constraint_root $::env(REPO)
+} else {
+    set constraint_root [pwd]
+}
+source $constraint_root/constraints/common.tcl
+
+set mode [constraint_mode]
+
+# Clocks
+# The root mux selects scan_clk by test_mode, so each mode has one clock.
+if {$mode in {func mbist}} {
+    set clock clk
+    set period $constraint_period_func
+} else {
+    set clock scan_clk
+    set period $constraint_period_test
+}
+create_clock -name $clock -period $period [ports_of $clock]
+set_clock_uncertainty -setup 32 [get_clocks $clock]
+set_clock_uncertainty -hold 8 [get_clocks $clock]
+
+# Test controls
+# test_mode and scan_en come from the tester, which sets them before a
+# test and holds them through it (scan_en changes only between shift
+# and capture, with the clock slow), so each mode holds them constant.
+# mbist holds the same values as func. Its BIST selects are registers
+# in the sequencer and the collars, which case analysis cannot name, so
+# mbist times the same paths as func.
+switch $mode {
+    func - mbist {
+        set_case_analysis 0 [ports_of test_mode]
+        set_case_analysis 0 [ports_of scan_en]
+    }
+    shift {
+        set_case_analysis 1 [ports_of test_mode]
+        set_case_analysis 1 [ports_of scan_en]
+    }
+    capture {
+        set_case_analysis 1 [ports_of test_mode]
+        set_case_analysis 0 [ports_of scan_en]
+    }
+}
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 6.0 [all_outputs]
+
+# Port budgets
+set outside [at_mean_arrival $clock]
+if {$mode in {func mbist}} {
+    # South-edge streams, reset and test status
+    set streams [ports_of {alloc_* enq_* deq_* cfg_in_* cfg_out_* rst_n test_bist_*}]
+    set_input_delay {*}$outside -max [expr {$budget_top_streams * $period}] [all_inputs_of $streams]
+    set_input_delay {*}$outside -min 0.0 [all_inputs_of $streams]
+    set_output_delay {*}$outside -max [expr {$budget_top_streams * $period}] [all_outputs_of $streams]
+    set_output_delay {*}$outside -min 0.0 [all_outputs_of $streams]
+
+    # Egress credits on the east edge, registered there
+    set credits [ports_of credit_return*]
+    set_input_delay {*}$outside -max [expr {$budget_top_credits * $period}] $credits
+    set_input_delay {*}$outside -min 0.0 $credits
+
+    # Scan ports carry data only in shift, but SI is timed in every mode
+    set scan [ports_of {scan_in_* scan_out_*}]
+} else {
+    # The tester drives and strobes every data port against scan_clk
+    set scan [concat [data_ports input] [data_ports output]]
+}
+set_input_delay {*}$outside -max [expr {$budget_top_test * $period}] [all_inputs_of $scan]
+set_input_delay {*}$outside -min 0.0 [all_inputs_of $scan]
+set_output_delay {*}$outside -max [expr {$budget_top_test * $period}] [all_outputs_of $scan]
+set_output_delay {*}$outside -min 0.0 [all_outputs_of $scan]
+
+# Derates
+ocv_derates

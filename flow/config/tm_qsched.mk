@@ -1,0 +1,21 @@
+# Queue-scheduler partition
+
+export DESIGN_NAME = tm_qsched
+export DESIGN_NICKNAME = tm_qsched
+include $(REPO)/flow/config/common.mk
+
+export LEVEL_RTL ?= $(sort $(wildcard $(REPO)/rtl/qsched/*.sv))
+export VERILOG_FILES = $(REPO)/rtl/tm_pkg.sv $(sort $(wildcard $(REPO)/rtl/common/*.sv)) $(LEVEL_RTL)
+export SDC_FILE = $(REPO)/constraints/tm_qsched/tm_qsched.sdc
+
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Outline on the top's placement grid (x in 1.728 um, y in 2.16 um steps),
+# as tall as the buffer manager. Synthesis gave 4,416.5 um2 with the
+# macros, so a core of 61.776 x 131.76 um is 54.3% full against the 54%
+# target.
+export DIE_AREA ?= 0 0 63.936 133.92
+export CORE_AREA ?= 1.08 1.08 62.856 132.84
+
+export PDN_TCL = $(REPO)/flow/hooks/pdn_partition.tcl

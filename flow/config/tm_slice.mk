@@ -1,0 +1,30 @@
+# Slice top on the partition abstracts
+
+export DESIGN_NAME = tm_slice
+export DESIGN_NICKNAME = tm_slice
+include $(REPO)/flow/config/common.mk
+
+# The partitions stand as black boxes from their own placed runs.
+export ABSTRACTS ?= $(REPO)/build/flow/abstracts
+export SYNTH_BLACKBOXES = tm_qsched tm_bufmgr
+export LEVEL_RTL ?= $(sort $(wildcard $(REPO)/rtl/slice/*.sv $(REPO)/rtl/qsched/*.sv $(REPO)/rtl/bufmgr/*.sv))
+export VERILOG_FILES = $(REPO)/rtl/tm_pkg.sv $(sort $(wildcard $(REPO)/rtl/common/*.sv)) $(LEVEL_RTL)
+export SDC_FILE = $(REPO)/constraints/tm_slice/tm_slice.sdc
+
+export MACRO_LIBS = $(ABSTRACTS)/tm_qsched_slow.lib $(ABSTRACTS)/tm_bufmgr_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ABSTRACTS)/tm_qsched_slow.lib $(ABSTRACTS)/tm_bufmgr_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACTS)/tm_qsched_fast.lib $(ABSTRACTS)/tm_bufmgr_fast.lib
+export ADDITIONAL_LEFS = $(ABSTRACTS)/tm_qsched.lef $(ABSTRACTS)/tm_bufmgr.lef
+
+# Band of 41.04 um, partition row of 133.92 um, test strip of 10.26 um.
+# The row is 426.8 um wide with channels of 10.368 um.
+export DIE_AREA ?= 0 0 433.728 185.22
+export CORE_AREA ?= 1.08 1.08 432.648 184.14
+export PARTITION_BAND = 41.04
+export PARTITION_CHANNEL = 10.368
+
+# The top routes signals up to M7, which crosses the partitions
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(REPO)/flow/hooks/pdn_top.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0

@@ -1,0 +1,120 @@
+# Physical flow: synthesis to placement for every level
+
+FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_REPO)/build/flow
+FLOW_CORES ?= 4
+FLOW_MODE ?= func
+
+# DFFHQx4 has no scan twin, so the flops must map to DFFHQN. The platform
+# sets DONT_USE_CELLS with a plain assignment, so it goes on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Left free, ABC mapped 42% of the buffer manager to SLVT against the
+# limit of 28%. Synthesis maps to LVT and RVT, and the repair steps from
+# the floorplan on may swap cells on failing paths to SLVT.
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	REPO=$(FLOW_REPO) WORK_HOME=$(FLOW_BUILD)/$(1) \
+	DESIGN_CONFIG=$(FLOW_REPO)/flow/config/$(1).mk \
+	NUM_CORES=$(FLOW_CORES) SIGNOFF_MODE=$(FLOW_MODE) \
+	DONT_USE_CELLS='$(if $(2),$(FLOW_SYNTH_DONT_USE),$(FLOW_DONT_USE))' $(FLOW_ARGS)
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# Inputs of each stage, hashed so that a stage reruns only when one of
+# them changes in content
+FLOW_COMMON = $(FLOW_REPO)/flow/flow.mk $(FLOW_REPO)/flow/config/common.mk
+FLOW_SYNTH_INPUTS = $(FLOW_REPO)/rtl/tm_pkg.sv $(sort $(wildcard $(FLOW_REPO)/rtl/common/*.sv)) \
+	$(FLOW_REPO)/constraints/common.tcl $(FLOW_REPO)/flow/budgets.tcl
+FLOW_FLOORPLAN_INPUTS = $(FLOW_REPO)/flow/pin_order.tcl \
+	$(addprefix $(FLOW_REPO)/flow/hooks/,pins.tcl macros.tcl pre_floorplan.tcl floorplan.tcl \
+		pdn_partition.tcl pdn_top.tcl post_pdn.tcl) \
+	$(addprefix $(FLOW_REPO)/scripts/flow/,pins_util.tcl floorplan_util.tcl flow_checks.tcl scan_replace.tcl)
+FLOW_PLACE_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,scan_stitch.tcl pre_resize.tcl pre_detail_place.tcl post_place.tcl) \
+	$(addprefix $(FLOW_REPO)/scripts/flow/,scan_chains.tcl flow_checks.tcl)
+
+flow_synth_inputs = $(FLOW_COMMON) $(FLOW_SYNTH_INPUTS) $(FLOW_REPO)/flow/config/$(1).mk \
+	$(FLOW_REPO)/constraints/$(1)/$(1).sdc $(sort $(wildcard $(FLOW_REPO)/rtl/$(2)/*.sv))
+
+.PHONY: flow-force
+flow-force:
+
+# $(1) level, $(2) stage, $(3) inputs
+define flow_hash
+$(FLOW_BUILD)/$(1)/$(2).hash: flow-force
+	@mkdir -p $$(@D)
+	@(echo "$(FLOW_MODE) $(FLOW_ARGS)"; cat $(3)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
+endef
+
+# $(1) level, $(2) rtl folder, $(3) short name, $(4) extra floorplan inputs
+define flow_level
+$(eval $(call flow_hash,$(1),synth,$(call flow_synth_inputs,$(1),$(2))))
+$(eval $(call flow_hash,$(1),floorplan,$(FLOW_FLOORPLAN_INPUTS) $(4)))
+$(eval $(call flow_hash,$(1),place,$(FLOW_PLACE_INPUTS)))
+
+$(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
+	$(call flow_orfs,$(1),synth) clean_synth
+	$(call flow_orfs,$(1),synth) synth
+	$(FLOW_REPO)/scripts/flow/report_synth.sh $(call flow_results,$(1)) | tee $(FLOW_BUILD)/$(1)/synth_cells.txt
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/synth.done $(FLOW_BUILD)/$(1)/floorplan.hash
+	$(call flow_orfs,$(1)) clean_floorplan
+	$(call flow_orfs,$(1)) floorplan
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/gpl.done: $(FLOW_BUILD)/$(1)/floorplan.done $(FLOW_BUILD)/$(1)/place.hash
+	$(call flow_orfs,$(1)) clean_place
+	$(call flow_orfs,$(1)) 3_3_place_gp
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/gpl.done $(FLOW_REPO)/scripts/flow/run_check.sh \
+		$(FLOW_REPO)/scripts/flow/check_floorplan.tcl $(FLOW_REPO)/scripts/flow/report_placed.tcl
+	$(call flow_orfs,$(1)) place
+	$(FLOW_REPO)/scripts/flow/run_check.sh $(1) $(call flow_results,$(1))/3_place.odb $(FLOW_BUILD)/$(1)
+	touch $$@
+
+.PHONY: $(3)-synth $(3)-floorplan $(3)-gpl $(3)-place $(3)-clean
+$(3)-synth: $(FLOW_BUILD)/$(1)/synth.done
+$(3)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
+$(3)-gpl: $(FLOW_BUILD)/$(1)/gpl.done
+$(3)-place: $(FLOW_BUILD)/$(1)/place.done
+$(3)-clean:
+	rm -rf $(FLOW_BUILD)/$(1)
+endef
+
+$(eval $(call flow_level,tm_qsched,qsched,qsched))
+$(eval $(call flow_level,tm_bufmgr,bufmgr,bufmgr))
+
+# Partition abstracts from the placed blocks, one corner a session
+FLOW_ABSTRACTS = $(FLOW_BUILD)/abstracts
+
+define flow_abstract
+$(FLOW_ABSTRACTS)/$(1).done: $(FLOW_BUILD)/$(1)/place.done
+	mkdir -p $(FLOW_ABSTRACTS)
+	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	cp $(call flow_results,$(1))/$(1).lef $(call flow_results,$(1))/$(1)_slow.lib \
+		$(call flow_results,$(1))/$(1)_fast.lib $(FLOW_ABSTRACTS)/
+	cp $(call flow_results,$(1))/3_place.odb $(FLOW_ABSTRACTS)/$(1).odb
+	touch $$@
+endef
+
+$(eval $(call flow_abstract,tm_qsched))
+$(eval $(call flow_abstract,tm_bufmgr))
+
+# Top level on the partition abstracts
+FLOW_TOP_INPUTS = $(FLOW_ABSTRACTS)/tm_qsched.done $(FLOW_ABSTRACTS)/tm_bufmgr.done
+$(eval $(call flow_level,tm_slice,slice,slice))
+$(FLOW_BUILD)/tm_slice/synth.done: $(FLOW_TOP_INPUTS)
+
+# Cross-partition paths, flat on the placed netlists
+.PHONY: cross-paths
+cross-paths: $(FLOW_BUILD)/tm_slice/place.done
+	$(FLOW_REPO)/scripts/flow/cross_paths.sh $(FLOW_BUILD) | tee $(FLOW_BUILD)/cross_paths.txt
+
+.PHONY: flow-partitions flow-all
+flow-partitions: qsched-place bufmgr-place
+flow-all: slice-place cross-paths

@@ -1,0 +1,20 @@
+# Clock wires and macro clock pins
+
+# Clock nets are estimated on M5 (19 ohm/um) rather than the platform's
+# 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# Take the register files off the clock before the tree, so the builder
+# does not put them on a macro tree of their own; post_cts.tcl puts
+# them back on the register tree.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend ::macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $::macro_clock_pins] macro clock pins held off the tree"

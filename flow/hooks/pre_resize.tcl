@@ -1,0 +1,6 @@
+# Let the resizer size the scan flops
+
+# SDF* stays in the don't-use list for synthesis, so that no flop is
+# mapped to a scan cell there. The resize step applies DONT_USE_CELLS
+# after this hook, so the swapped flops are freed in the list itself.
+set ::env(DONT_USE_CELLS) [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]

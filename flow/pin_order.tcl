@@ -1,0 +1,34 @@
+# Pin order by level
+
+# Each line: edge, span along the edge, layer, port patterns.
+# The span is a pair of fractions of the edge length, measured from the
+# west end (south and north edges) or the south end (east and west
+# edges); "centre" packs the ports tightly about the middle. Ports are
+# placed in the order of their patterns, bits from the lowest, spread
+# evenly over the span. A port takes the first line whose pattern it
+# matches.
+
+set pin_order(tm_slice) {
+    south {0.04 0.46} M5 {alloc_* enq_* deq_*}
+    south centre      M5 {clk scan_clk rst_n}
+    south {0.54 0.96} M5 {cfg_in_* cfg_out_*}
+    east  {0.30 0.70} M4 {credit_return*}
+    north {0.04 0.96} M5 {test_mode scan_en scan_in_* scan_out_* test_bist_done test_bist_fail}
+}
+
+# Scheduler pins: the east end of the south edge carries the candidate,
+# grant and head buses. qsched2 and qsched3 are mirrored at the top, so
+# in every copy those pins face the buffer manager.
+set pin_order(tm_qsched) {
+    south {0.03 0.47} M5 {bus_* ready enq_* free_count* drop_* link_write_*}
+    south centre      M5 {clk rst_n}
+    south {0.53 0.97} M5 {grant_* cand_* head_* abort_*}
+    north {0.05 0.95} M5 {test_mode scan_en scan_in* scan_out* bist_*}
+}
+
+set pin_order(tm_bufmgr) {
+    south {0.03 0.47} M5 {alloc_* free_* drop_* bus_* ready}
+    south centre      M5 {clk rst_n}
+    south {0.53 0.97} M5 {link_write_* link_read_* return_*}
+    north {0.05 0.95} M5 {test_mode scan_en scan_in* scan_out* bist_*}
+}

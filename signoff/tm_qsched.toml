@@ -1,0 +1,50 @@
+include = "signoff/tm_qsched.limits.toml"
+design = "designs/tm_qsched.json"
+
+[files]
+synth = "build/flow/tm_qsched/results/asap7/tm_qsched/base/1_2_yosys.v"
+odb = "build/flow/tm_qsched/results/asap7/tm_qsched/base/6_final.odb"
+gds = "build/flow/tm_qsched/results/asap7/tm_qsched/base/6_final.gds"
+
+# one SDC for every mode; SIGNOFF_MODE selects the case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/tm_qsched/tm_qsched.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tm_qsched/tm_qsched.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tm_qsched/tm_qsched.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tm_qsched/tm_qsched.sdc"]
+
+# Port budgets of the partition (flow/budgets.tcl): share of the period outside
+[[timing.port]]
+name = ["cand_*"]
+output_pct = [0, 85]
+
+[[timing.port]]
+name = ["head_*"]
+input_pct = [0, 55]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 50]
+output_pct = [0, 75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/tm_macro_fault_pkg.sv", "tb/macros/tm_regfile_model.sv", "tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and stitched after it; the RTL ties scan_out low"
