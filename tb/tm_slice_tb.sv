@@ -41,6 +41,8 @@ module tm_slice_tb;
     int identity;
   } request_t;
 
+  localparam int QUEUES_PER_PORT = tm_pkg::QUEUES_PER_PORT;
+  localparam int QUEUE_STRIDE = tm_reference_pkg::QUEUE_STRIDE;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int RESPONSE_LIMIT = 48;
   localparam int BIST_LIMIT = 2000;
@@ -212,17 +214,24 @@ module tm_slice_tb;
   int enq_transfers;
   int deq_transfers;
   int alloc_transfers;
-  int slot_cells[QUEUES_PER_PORT * PORTS];
-  int slot_bytes[QUEUES_PER_PORT * PORTS];
+  int slot_cells[QUEUE_SLOTS];
+  int slot_bytes[QUEUE_SLOTS];
   int port_cells[PORTS];
   int watch_slot;
   longint watch_last;
   int watch_gap;
   int watch_cells;
-  int collisions_at_reset;
   int alloc_idle;
   int marked_cells;
+  int slot_marks[QUEUE_SLOTS];
   int trace_port;
+
+  // scheduling order of watched ports, with tags relative to the watch start
+  bit order_watch[PORTS];
+  int order_cells[QUEUE_SLOTS];
+  int order_tag[QUEUE_SLOTS];
+  int order_time[PORTS];
+  int order_grants[PORTS];
 
   // driven values for the next edge
   logic next_rst_n;
@@ -275,7 +284,6 @@ module tm_slice_tb;
     next_enq_valid = 1'b0;
     reference.cycle = cycle;
     reference.reset();
-    collisions_at_reset = tm_macro_fault_pkg::collisions;
   endfunction
 
   // default knobs of every test
@@ -353,15 +361,22 @@ module tm_slice_tb;
     enq_transfers = 0;
     deq_transfers = 0;
     alloc_transfers = 0;
-    for (int slot = 0; slot < QUEUES_PER_PORT * PORTS; slot++) begin
+    for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
       slot_cells[slot] = 0;
       slot_bytes[slot] = 0;
+      slot_marks[slot] = 0;
+      order_cells[slot] = 0;
+      order_tag[slot] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      order_watch[port] = 1'b0;
+      order_time[port] = 0;
+      order_grants[port] = 0;
     end
     for (int port = 0; port < PORTS; port++) port_cells[port] = 0;
     watch_last = 0;
     watch_gap = 0;
     watch_cells = 0;
-    collisions_at_reset = 0;
     alloc_idle = 0;
     marked_cells = 0;
     if (!$value$plusargs("trace_port=%d", trace_port)) trace_port = -1;
@@ -523,6 +538,55 @@ module tm_slice_tb;
     return 1'b0;
   endfunction
 
+  // finish tag a before b, modulo 2^16
+  function bit tag_before(int a, int b);
+    return ((a - b) & 16'hFFFF) >= 16'h8000;
+  endfunction
+
+  // a watched queue that becomes backlogged takes the virtual time
+  function void order_enqueue(logic [ENQ_WIDTH-1:0] data);
+    int port;
+    int queue;
+    int slot;
+    port = data[ENQ_META_LSB-1:ENQ_PORT_LSB];
+    queue = data[ENQ_PORT_LSB-1:ENQ_QUEUE_LSB];
+    slot = port * QUEUE_STRIDE + queue;
+    if (!order_watch[port] || queue >= QUEUES_PER_PORT) return;
+    if (order_cells[slot] == 0) order_tag[slot] = order_time[port];
+    order_cells[slot]++;
+  endfunction
+
+  // Grants of a watched port go to the smallest finish tag, ties to the
+  // lower queue. The test paces grants by credits, so every backlogged
+  // queue is eligible at each grant.
+  function void order_dequeue(logic [DEQ_WIDTH-1:0] data);
+    int port;
+    int queue;
+    int slot;
+    int expected;
+    int start;
+    int bytes;
+    port = data[ENQ_META_LSB-1:ENQ_PORT_LSB];
+    queue = data[ENQ_PORT_LSB-1:ENQ_QUEUE_LSB];
+    slot = port * QUEUE_STRIDE + queue;
+    if (!order_watch[port]) return;
+    expected = -1;
+    for (int candidate = 0; candidate < QUEUES_PER_PORT; candidate++) begin
+      if (order_cells[port * QUEUE_STRIDE + candidate] == 0) continue;
+      if (expected < 0 || tag_before(order_tag[port * QUEUE_STRIDE + candidate], order_tag[port * QUEUE_STRIDE + expected])) expected = candidate;
+    end
+    if (queue != expected) begin
+      fail($sformatf("order: grant %0d of port %0d went to queue %0d (tag %0d), expected queue %0d (tag %0d), virtual time %0d", order_grants[port], port, queue, order_tag[slot], expected, (expected < 0) ? -1 : order_tag[port * QUEUE_STRIDE + expected], order_time[port]));
+    end
+    if (queue >= QUEUES_PER_PORT || order_cells[slot] == 0) return;
+    bytes = int'(data[ENQ_META_LSB + META_BYTES_LSB +: 8]) + 1;
+    start = tag_before(order_tag[slot], order_time[port]) ? order_time[port] : order_tag[slot];
+    order_time[port] = start;
+    order_tag[slot] = (start + (bytes << reference.weight_shift[slot])) & 16'hFFFF;
+    order_cells[slot]--;
+    order_grants[port]++;
+  endfunction
+
   // judge one edge and choose the inputs for the next
   task automatic step();
     bit sample_rst_n;
@@ -660,16 +724,19 @@ module tm_slice_tb;
     if (enq_transfer) begin
       enq_transfers++;
       reference.enqueue(enq_data);
+      order_enqueue(enq_data);
     end
 
     // dequeue
     if (deq_transfer) begin
       deq_transfers++;
       port = deq_data[ENQ_META_LSB-1:ENQ_PORT_LSB];
-      slot = port * QUEUES_PER_PORT + deq_data[ENQ_PORT_LSB-1:ENQ_QUEUE_LSB];
-      if (port == trace_port) $display("bench: cycle %0d dequeue port %0d queue %0d pointer 0x%03x meta 0x%04x mark %0b abort %0b", cycle, port, slot % QUEUES_PER_PORT, deq_data[POINTER_WIDTH-1:0], deq_data[ENQ_META_LSB +: META_WIDTH], deq_data[DEQ_MARK], deq_data[DEQ_ABORT]);
+      slot = port * QUEUE_STRIDE + deq_data[ENQ_PORT_LSB-1:ENQ_QUEUE_LSB];
+      if (port == trace_port) $display("bench: cycle %0d dequeue port %0d queue %0d pointer 0x%03x meta 0x%04x mark %0b abort %0b", cycle, port, slot % QUEUE_STRIDE, deq_data[POINTER_WIDTH-1:0], deq_data[ENQ_META_LSB +: META_WIDTH], deq_data[DEQ_MARK], deq_data[DEQ_ABORT]);
       reference.dequeue(deq_data);
+      order_dequeue(deq_data);
       if (deq_data[DEQ_MARK]) marked_cells++;
+      if (deq_data[DEQ_MARK]) slot_marks[slot]++;
       slot_cells[slot]++;
       slot_bytes[slot] += deq_data[ENQ_META_LSB + META_BYTES_LSB +: 8] + 1;
       port_cells[port]++;
@@ -720,7 +787,6 @@ module tm_slice_tb;
       end
     end
 
-    reference.collision_slack = tm_macro_fault_pkg::collisions - collisions_at_reset;
     reference.tick();
 
     previous_operating = operating;
@@ -1149,6 +1215,56 @@ module tm_slice_tb;
     clear_faults();
   endtask
 
+  // instance strings of macro m, in the numbering of the BIST results
+  function string macro_scope(int macro);
+    if (macro < 24) return $sformatf("g_bank[%0d]", macro / 6);
+    return $sformatf("u_qsched%0d", (macro - 24) / 2);
+  endfunction
+
+  function string macro_name(int macro);
+    if (macro < 24 && macro % 6 < 4) return $sformatf("g_link[%0d]", macro % 6);
+    if (macro < 24) return $sformatf("g_free[%0d]", macro % 6 - 4);
+    return (macro % 2 == 0) ? "u_tail_sram" : "u_shaper_sram";
+  endfunction
+
+  // a stuck word in every macro at once, each at its own address
+  task automatic bist_every_macro(int pair_macro);
+    int address;
+    logic [63:0] mask;
+    reset_slice(16);
+    clear_faults();
+    tm_macro_fault_pkg::table_clear();
+    for (int macro = 0; macro < BIST_MACROS; macro++) begin
+      address = 2 * macro + 1;
+      mask = 64'd1 << ((7 * macro + 3) % 64);
+      tm_macro_fault_pkg::table_enable[macro] = 1'b1;
+      tm_macro_fault_pkg::table_scope[macro] = macro_scope(macro);
+      tm_macro_fault_pkg::table_name[macro] = macro_name(macro);
+      tm_macro_fault_pkg::table_address[macro] = address;
+      tm_macro_fault_pkg::table_mask[macro] = mask;
+      tm_macro_fault_pkg::table_value[macro] = (macro % 2 == 0 || macro == pair_macro) ? mask : '0;
+      reference.bist_fail_expected[macro] = 1'b1;
+      reference.bist_address_expected[macro] = address;
+    end
+    tm_macro_fault_pkg::table_generation++;
+
+    // Add a stuck-at-0 word below the stuck-at-1 word of one macro. The r0
+    // reads of the second element find the stuck-at-1 word and the r1 reads
+    // of the third find the other, so an inverted background would name the
+    // lower address instead.
+    tm_macro_fault_pkg::fault_scope = macro_scope(pair_macro);
+    tm_macro_fault_pkg::fault_name = macro_name(pair_macro);
+    tm_macro_fault_pkg::stuck_address = 4;
+    tm_macro_fault_pkg::stuck_mask = 64'd1 << 40;
+    tm_macro_fault_pkg::stuck_value = '0;
+    tm_macro_fault_pkg::stuck_enable = 1'b1;
+    run_bist(BIST_LIMIT * 4);
+    if (!test_bist_fail) fail("BIST passed with a stuck word in every macro");
+    check_bist_results();
+    tm_macro_fault_pkg::table_clear();
+    clear_faults();
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     reset_slice(16);
@@ -1179,6 +1295,8 @@ module tm_slice_tb;
     bist_with_fault("g_bank[2]", "g_link[1]", 6 * 2 + 1, 37, 5, 1'b1);
     bist_with_fault("u_qsched1", "u_shaper_sram", 24 + 2 * 1 + 1, 20, 63, 1'b0);
     bist_with_fault("g_bank[3]", "g_free[0]", 6 * 3 + 4, 101, 17, 1'b1);
+    bist_every_macro(8);
+    bist_every_macro(29);
 
     // clean traffic after the reset that follows BIST
     reset_slice(16);
@@ -1202,13 +1320,13 @@ module tm_slice_tb;
     send_packet(port, queue, cells, bytes, 0);
     wait_directed(200);
     wait_cycles(28);
-    settle_paced(port * QUEUES_PER_PORT + queue);
+    settle_paced(port * QUEUE_STRIDE + queue);
   endtask
 
   // an undecided packet of a blocked port shows up only in DROP_COUNT
   task automatic settle_paced(int slot);
     logic [31:0] value;
-    read_register(scheduler(slot / QUEUES_PER_PORT), queue_address(1, slot % QUEUES_PER_PORT), value);
+    read_register(scheduler(slot / QUEUE_STRIDE), queue_address(1, slot % QUEUE_STRIDE), value);
     reference.settle_by_drop_count(slot, value);
   endtask
 
@@ -1216,6 +1334,7 @@ module tm_slice_tb;
     int slot;
     int dropped;
     int quiet;
+    int sent[PORTS];
     reset_slice(16);
     block_port(1);
     block_port(2);
@@ -1238,7 +1357,7 @@ module tm_slice_tb;
     $display("bench: buffer holds %0d cells", reference.total_backlog());
 
     // eight-cell packets until one straddles the limit, then single cells
-    slot = 1 * QUEUES_PER_PORT + 3;
+    slot = 1 * QUEUE_STRIDE + 3;
     for (int index = 0; index < 80 && reference.dropped_certain[slot] == 0; index++) paced_packet(1, 3, 8, 100);
     wait_cycles(40);
     dropped = reference.dropped_certain[slot];
@@ -1250,7 +1369,7 @@ module tm_slice_tb;
     // a smaller share on another queue
     write_register(scheduler(1), queue_address(2, 4), 3);
     check_register(scheduler(1), queue_address(2, 4));
-    slot = 1 * QUEUES_PER_PORT + 4;
+    slot = 1 * QUEUE_STRIDE + 4;
     for (int index = 0; index < 40 && reference.dropped_certain[slot] < 8; index++) paced_packet(1, 4, 4, 200);
     if (reference.dropped_certain[slot] == 0) fail("admission: SHARE_SHIFT 3 dropped nothing");
     for (int index = 0; index < 4; index++) paced_packet(1, 4, 1, 10);
@@ -1258,6 +1377,25 @@ module tm_slice_tb;
     check_register(scheduler(1), queue_address(1, 4));
     check_register(scheduler(1), queue_address(0, 4));
     check_register(TARGET_BUFMGR, 16'h0000);
+
+    // cells for queues past the last one are dropped and counted nowhere
+    sent = port_cells;
+    alloc_enable = 1'b1;
+    for (int queue = QUEUES_PER_PORT; queue < QUEUE_STRIDE; queue++) send_packet(queue % PORTS, queue, 1 + queue % 3, queue, queue % 2);
+    send_packet(0, QUEUE_STRIDE - 1, 8, 200, 0);
+    send_packet(1, QUEUES_PER_PORT, 5, 17, 3);
+    wait_directed(2000);
+    wait_cycles(64);
+    $display("bench: cells for queues %0d to %0d enqueued at cycle %0d", QUEUES_PER_PORT, QUEUE_STRIDE - 1, cycle);
+    if (port_cells != sent) fail("admission: a cell left after the enqueues for queues past the last one");
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
+        check_register(scheduler(port), queue_address(1, queue));
+        check_register(scheduler(port), queue_address(0, queue));
+      end
+    end
+    check_register(TARGET_BUFMGR, 16'h0000);
+    alloc_enable = 1'b0;
 
     // every dropped pointer comes back on the allocation stream
     alloc_enable = 1'b1;
@@ -1297,7 +1435,42 @@ module tm_slice_tb;
     $display("bench: %0d cells marked", marked_cells);
     if (marked_cells < 200) fail($sformatf("admission: only %0d cells marked after queues of several hundred cells drained", marked_cells));
     for (int port = 1; port < PORTS; port++) check_register(scheduler(port), queue_address(1, port + 2));
+    mark_around_threshold();
     finish_run();
+  endtask
+
+  // Queues of port 1 filled to depths on both sides of a threshold of 130.
+  // A grant is marked while the depth, the granted cell included, is above
+  // the threshold, so a queue of d cells gives d - 130 marks.
+  task automatic mark_around_threshold();
+    int queues[6];
+    int depths[6];
+    int marks_before[6];
+    int marked;
+    int expected;
+    queues = '{3, 12, 18, 29, 34, 39};
+    depths = '{140, 126, 133, 129, 131, 137};
+    block_port(1);
+    write_register(scheduler(1), 16'h1000, 130);
+    alloc_enable = 1'b1;
+    foreach (queues[index]) begin
+      for (int number = 0; number < depths[index]; number++) send_packet(1, queues[index], 1, (number * 37) % 256, 0);
+    end
+    wait_directed(6000);
+    wait_cycles(100);
+    foreach (queues[index]) begin
+      marks_before[index] = slot_marks[QUEUE_STRIDE + queues[index]];
+      expect_register(scheduler(1), queue_address(0, queues[index]), depths[index]);
+    end
+    unblock_port(1);
+    drain(8000);
+    foreach (queues[index]) begin
+      marked = slot_marks[QUEUE_STRIDE + queues[index]] - marks_before[index];
+      expected = (depths[index] > 130) ? depths[index] - 130 : 0;
+      $display("bench: port 1 queue %0d of %0d cells: %0d marked, expected %0d", queues[index], depths[index], marked, expected);
+      if (marked != expected) fail($sformatf("mark: queue %0d of port 1 with %0d cells had %0d cells marked at threshold 130, expected %0d", queues[index], depths[index], marked, expected));
+    end
+    write_register(scheduler(1), 16'h1000, CELLS);
   endtask
 
   // cells of one queue over a number of shaper laps
@@ -1317,8 +1490,17 @@ module tm_slice_tb;
     int expected;
     int first;
     int second;
-    logic [31:0] value;
+    int heavy[PORTS];
+    int light[PORTS];
+    int shift[PORTS];
+    int heavy_start[PORTS];
+    int light_start[PORTS];
     reset_slice(16);
+
+    // Fill an idle bucket on every port to the reset burst. The fill takes
+    // 17 laps at 4,000 bytes a lap from any start, so the shaper-off value
+    // of TOKENS does not matter.
+    for (int port = 0; port < PORTS; port++) write_register(scheduler(port), queue_address(4, 30 + port), 4000);
 
     // shaped queue 5 of port 0: 512 bytes a lap, burst 512 bytes
     write_register(scheduler(0), queue_address(4, 5), 512);
@@ -1368,7 +1550,7 @@ module tm_slice_tb;
     port_limit[2] = 100;
     traffic_enable = 1'b1;
     wait_cycles(600);
-    measure_slot(2 * QUEUES_PER_PORT + 9, 24, cells, bytes);
+    measure_slot(2 * QUEUE_STRIDE + 9, 24, cells, bytes);
     expected = 2 * 64 * 24;
     $display("bench: quantum 2 queue: %0d bytes in 24 laps, expected %0d", bytes, expected);
     if (bytes < expected - 128 - 64 || bytes > expected + 128 + 64) fail($sformatf("deficit: %0d bytes in 24 laps, expected %0d", bytes, expected));
@@ -1383,32 +1565,114 @@ module tm_slice_tb;
     expect_register(scheduler(0), queue_address(7, 5), 512);
     expect_register(scheduler(2), queue_address(8, 10), 16320);
     write_register(scheduler(2), queue_address(6, 9), 8'hFF);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(scheduler(port), queue_address(7, 30 + port), 255 * 256);
+      write_register(scheduler(port), queue_address(4, 30 + port), 12'hFFF);
+    end
 
-    // weights: queue 2 of port 3 at a quarter of queue 1, grants paced by credits
-    write_register(scheduler(3), queue_address(3, 2), 2);
-    write_register(TARGET_TOP, 16'h0013, 1);
-    mac_delay[3] = 20;
+    // weights: on every port one queue at a quarter of another, grants paced by credits
+    heavy = '{1, 10, 20, 38};
+    light = '{2, 11, 21, 37};
+    shift = '{0, 1, 4, 0};
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(scheduler(port), queue_address(3, heavy[port]), shift[port]);
+      write_register(scheduler(port), queue_address(3, light[port]), shift[port] + 2);
+      write_register(TARGET_TOP, 16'(16'h0010 + port), 1);
+      mac_delay[port] = 20;
+      port_weight[port] = 1;
+      queue_first[port] = (heavy[port] < light[port]) ? heavy[port] : light[port];
+      queue_count[port] = 2;
+      port_limit[port] = 400;
+    end
     bytes_fixed = 255;
-    port_weight[2] = 0;
-    port_weight[3] = 1;
-    queue_first[3] = 1;
-    queue_count[3] = 2;
-    port_limit[3] = 400;
     traffic_enable = 1'b1;
     wait_cycles(1200);
-    first = slot_cells[3 * QUEUES_PER_PORT + 1];
-    second = slot_cells[3 * QUEUES_PER_PORT + 2];
+    for (int port = 0; port < PORTS; port++) begin
+      heavy_start[port] = slot_cells[port * QUEUE_STRIDE + heavy[port]];
+      light_start[port] = slot_cells[port * QUEUE_STRIDE + light[port]];
+    end
     wait_cycles(2600);
-    first = slot_cells[3 * QUEUES_PER_PORT + 1] - first;
-    second = slot_cells[3 * QUEUES_PER_PORT + 2] - second;
-    if (reference.queue_list[3 * QUEUES_PER_PORT + 1].size() == 0 || reference.queue_list[3 * QUEUES_PER_PORT + 2].size() == 0) fail("weights: a weighted queue ran empty");
-    $display("bench: weighted queues sent %0d and %0d cells", first, second);
-    if (first + second < 50) fail($sformatf("weights: only %0d cells sent", first + second));
-    else if (first < 4 * second - 6 || first > 4 * second + 6) fail($sformatf("weights: %0d and %0d cells, expected four to one", first, second));
+    for (int port = 0; port < PORTS; port++) begin
+      first = slot_cells[port * QUEUE_STRIDE + heavy[port]] - heavy_start[port];
+      second = slot_cells[port * QUEUE_STRIDE + light[port]] - light_start[port];
+      $display("bench: port %0d weighted queues %0d and %0d sent %0d and %0d cells", port, heavy[port], light[port], first, second);
+      if (reference.queue_list[port * QUEUE_STRIDE + heavy[port]].size() == 0 || reference.queue_list[port * QUEUE_STRIDE + light[port]].size() == 0) fail($sformatf("weights: a weighted queue of port %0d ran empty", port));
+      if (first + second < 50) fail($sformatf("weights: only %0d cells sent on port %0d", first + second, port));
+      else if (first < 4 * second - 6 || first > 4 * second + 6) fail($sformatf("weights: %0d and %0d cells on port %0d, expected four to one", first, second, port));
+    end
     traffic_enable = 1'b0;
-    write_register(TARGET_TOP, 16'h0013, CREDIT_LIMIT_RESET);
-    read_register(scheduler(3), queue_address(3, 2), value);
+    for (int port = 0; port < PORTS; port++) write_register(TARGET_TOP, 16'(16'h0010 + port), CREDIT_LIMIT_RESET);
+    check_register(scheduler(3), queue_address(3, light[3]));
+    order_in_group();
     finish_run();
+  endtask
+
+  // Ports 1 and 2 serve queues 16 to 23 and queue 10 with one grant in
+  // flight at a time, so that every backlogged queue is eligible at each
+  // grant. Queue 18 runs empty and is refilled eight cycles after its last
+  // cell left, when the virtual time is the start tag of that cell.
+  task automatic order_in_group();
+    int shifts[2][9];
+    int queues[9];
+    int refills[PORTS];
+    longint empty_since[PORTS];
+    bit done;
+    int slot;
+    drain(6000);
+    queues = '{10, 16, 17, 18, 19, 20, 21, 22, 23};
+    shifts = '{'{2, 2, 0, 1, 3, 0, 5, 1, 6}, '{0, 1, 3, 0, 0, 2, 4, 6, 1}};
+    for (int port = 1; port <= 2; port++) begin
+      if (reference.port_backlog(port) != 0) fail($sformatf("order: port %0d not empty at the start", port));
+      block_port(port);
+      foreach (queues[index]) write_register(scheduler(port), queue_address(3, queues[index]), shifts[port - 1][index]);
+      for (int queue = 0; queue < QUEUES_PER_PORT; queue++) order_cells[port * QUEUE_STRIDE + queue] = 0;
+      order_time[port] = 0;
+      order_grants[port] = 0;
+      order_watch[port] = 1'b1;
+      refills[port] = 0;
+      empty_since[port] = -1;
+      mac_delay[port] = 30;
+    end
+
+    // fill the queues while the ports are blocked
+    alloc_enable = 1'b1;
+    for (int port = 1; port <= 2; port++) begin
+      foreach (queues[index]) begin
+        int cells;
+        cells = (queues[index] == 18) ? 2 : 3 + (queues[index] + port) % 4;
+        for (int number = 0; number < cells; number++) send_packet(port, queues[index], 1, (number % 2 == 0) ? 127 : random_range(0, 255), 0);
+      end
+    end
+    wait_directed(1000);
+    wait_cycles(40);
+    for (int port = 1; port <= 2; port++) write_register(TARGET_TOP, 16'(16'h0010 + port), 1);
+
+    // serve, refilling queue 18 six times on each port
+    for (int waited = 0; waited < 12000; waited++) begin
+      wait_cycles(1);
+      done = 1'b1;
+      for (int port = 1; port <= 2; port++) begin
+        slot = port * QUEUE_STRIDE + 18;
+        if (order_cells[slot] == 0 && refills[port] < 6 && directed.size() == 0 && !enq_valid) begin
+          if (empty_since[port] < 0) begin
+            empty_since[port] = cycle;
+          end else if (cycle - empty_since[port] >= 8) begin
+            send_packet(port, 18, 1 + refills[port] % 3, (refills[port] % 2 == 0) ? 127 : random_range(0, 255), 0);
+            refills[port]++;
+            empty_since[port] = -1;
+          end
+        end
+        if (refills[port] < 6 || reference.port_backlog(port) > 0) done = 1'b0;
+      end
+      if (done) break;
+    end
+    for (int port = 1; port <= 2; port++) begin
+      $display("bench: port %0d granted %0d cells in finish-tag order, queue 18 refilled %0d times", port, order_grants[port], refills[port]);
+      if (reference.port_backlog(port) > 0 || refills[port] < 6) fail($sformatf("order: port %0d did not finish its cells", port));
+      order_watch[port] = 1'b0;
+      mac_delay[port] = 1;
+      write_register(TARGET_TOP, 16'(16'h0010 + port), CREDIT_LIMIT_RESET);
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1467,13 +1731,26 @@ module tm_slice_tb;
     finish_run();
   endtask
 
+  // Give each queue a value other than the reset value, and give the last
+  // queue, the last one written, a value no other queue has. A write that also
+  // lands on another queue then shows in that queue's read-back.
+  function logic [31:0] queue_pattern(int base, int port, int queue);
+    case (base)
+      2: return (queue == QUEUES_PER_PORT - 1) ? 32'd15 : 32'(1 + (queue + port) % 14);
+      3: return (queue == QUEUES_PER_PORT - 1) ? 32'd7 : 32'(1 + (queue + port) % 6);
+      default: return 32'(1 + queue + 16 * port);
+    endcase
+  endfunction
+
   task automatic test_config();
     logic [31:0] value;
     logic [63:0] response;
     int sent_before;
     int queues[4];
+    logic [15:0] top_addresses[8];
     reset_slice(16);
-    queues = '{0, 1, 37, 63};
+    queues = '{0, 1, 37, QUEUES_PER_PORT - 1};
+    top_addresses = '{16'h0010, 16'h0011, 16'h0013, 16'h0014, 16'h0016, 16'h0017, 16'h0020, 16'h0021};
 
     // reset values
     check_register(TARGET_TOP, 16'h0000);
@@ -1509,10 +1786,22 @@ module tm_slice_tb;
     check_register(TARGET_TOP, 16'h0016);
     write_register(TARGET_TOP, 16'h0012, CREDIT_LIMIT_RESET);
     check_register(TARGET_TOP, 16'h0016);
+
+    // move every port's limit by large steps both ways
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(TARGET_TOP, 16'(16'h0010 + port), 32'd200);
+      check_register(TARGET_TOP, 16'(16'h0014 + port));
+      write_register(TARGET_TOP, 16'(16'h0010 + port), 32'd5);
+      check_register(TARGET_TOP, 16'(16'h0014 + port));
+      write_register(TARGET_TOP, 16'(16'h0010 + port), 32'd255);
+      check_register(TARGET_TOP, 16'(16'h0014 + port));
+      write_register(TARGET_TOP, 16'(16'h0010 + port), CREDIT_LIMIT_RESET);
+      check_register(TARGET_TOP, 16'(16'h0014 + port));
+    end
     for (int port = 0; port < PORTS; port++) begin
       for (int base = 2; base <= 6; base++) begin
-        write_register(scheduler(port), queue_address(base, 37 + port), 32'hFFFFFFF0 | (base + port));
-        check_register(scheduler(port), queue_address(base, 37 + port));
+        write_register(scheduler(port), queue_address(base, 36 + port), 32'hFFFFFFF0 | (base + port));
+        check_register(scheduler(port), queue_address(base, 36 + port));
       end
       write_register(scheduler(port), 16'h1000, 32'hFFFF1234 + port);
       check_register(scheduler(port), 16'h1000);
@@ -1565,8 +1854,37 @@ module tm_slice_tb;
     check_register(scheduler(3), 16'h1001);
     check_register(scheduler(3), 16'(BIST_RESULT_BASE + 2));
     write_register(scheduler(3), queue_address(3, 64), 32'h1);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int base = 0; base <= 9; base++) begin
+        check_register(scheduler(port), queue_address(base, QUEUES_PER_PORT));
+        check_register(scheduler(port), queue_address(base, QUEUE_STRIDE - 1));
+        write_register(scheduler(port), queue_address(base, QUEUES_PER_PORT), 32'h5);
+        write_register(scheduler(port), queue_address(base, QUEUE_STRIDE - 1), 32'h3);
+      end
+    end
     write_register(TARGET_BIST, 16'h0000, 32'h0);
     check_register(TARGET_BIST, 16'h0001);
+
+    // addresses known to one target, sent to another
+    foreach (top_addresses[index]) begin
+      check_register(TARGET_BIST, top_addresses[index]);
+      if (top_addresses[index] >= 16'h0014) check_register(TARGET_BUFMGR, top_addresses[index]);
+    end
+    write_register(TARGET_BIST, 16'h0012, 32'd9);
+    write_register(TARGET_BUFMGR, 16'h0011, 32'd9);
+    check_register(TARGET_TOP, 16'h0012);
+    check_register(TARGET_TOP, 16'h0011);
+    check_register(TARGET_BIST, 16'h0003);
+    check_register(TARGET_BIST, 16'h0004);
+    check_register(TARGET_BIST, 16'h0012);
+    check_register(TARGET_TOP, 16'h0100);
+    check_register(TARGET_TOP, 16'h0003);
+    check_register(TARGET_BUFMGR, 16'h0100);
+    check_register(TARGET_TOP, 16'h1000);
+    check_register(TARGET_BUFMGR, 16'h1000);
+    check_register(TARGET_BIST, 16'h1000);
+    check_register(TARGET_TOP, BIST_RESULT_BASE);
+    check_register(TARGET_BIST, BIST_RESULT_BASE);
 
     // counters read while traffic changes them
     traffic_enable = 1'b1;
@@ -1609,20 +1927,41 @@ module tm_slice_tb;
     end
     check_register(scheduler(1), queue_address(3, 2));
     check_register(scheduler(1), queue_address(6, 2));
-    if (slot_cells[QUEUES_PER_PORT + 2] == 0) fail("config: shaped queue sent nothing");
+    if (slot_cells[QUEUE_STRIDE + 2] == 0) fail("config: shaped queue sent nothing");
 
     // rate 0 and burst 0: at most one more grant, then tokens stay negative
     write_register(scheduler(1), queue_address(4, 2), 0);
     write_register(scheduler(1), queue_address(5, 2), 0);
     wait_cycles(300);
-    sent_before = slot_cells[QUEUES_PER_PORT + 2];
+    sent_before = slot_cells[QUEUE_STRIDE + 2];
     wait_cycles(1000);
-    if (slot_cells[QUEUES_PER_PORT + 2] != sent_before) fail($sformatf("config: queue with rate 0 and burst 0 sent %0d cells", slot_cells[QUEUES_PER_PORT + 2] - sent_before));
+    if (slot_cells[QUEUE_STRIDE + 2] != sent_before) fail($sformatf("config: queue with rate 0 and burst 0 sent %0d cells", slot_cells[QUEUE_STRIDE + 2] - sent_before));
     read_register(scheduler(1), queue_address(7, 2), value);
     if (!value[19]) fail($sformatf("config: TOKENS 0x%05x of a starved queue is not negative", value[19:0]));
     write_register(scheduler(1), queue_address(4, 2), 12'hFFF);
     wait_cycles(600);
-    if (slot_cells[QUEUES_PER_PORT + 2] == sent_before) fail("config: queue did not resume with its shaper off");
+    if (slot_cells[QUEUE_STRIDE + 2] == sent_before) fail("config: queue did not resume with its shaper off");
+
+    // write every queue's RW registers, then read them all back
+    traffic_enable = 1'b0;
+    drain(6000);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
+        for (int base = 2; base <= 6; base++) write_register(scheduler(port), queue_address(base, queue), queue_pattern(base, port, queue));
+      end
+    end
+    $display("bench: per-queue registers written on every port at cycle %0d", cycle);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = QUEUES_PER_PORT; queue < QUEUE_STRIDE; queue++) begin
+        for (int base = 2; base <= 6; base++) write_register(scheduler(port), queue_address(base, queue), 32'(queue));
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
+        for (int base = 2; base <= 6; base++) check_register(scheduler(port), queue_address(base, queue));
+      end
+    end
+    $display("bench: per-queue registers read back at cycle %0d", cycle);
     finish_run();
   endtask
 
@@ -1802,10 +2141,10 @@ module tm_slice_tb;
       send_packet(2, 5, 1, 30, 0);
       wait_directed(100);
       wait_cycles(100);
-      if (reference.stopped[2 * QUEUES_PER_PORT + 5]) fail("resets: queue stopped on a link word never written since reset");
+      if (reference.stopped[2 * QUEUE_STRIDE + 5]) fail("resets: queue stopped on a link word never written since reset");
       check_register(scheduler(2), queue_address(9, 5));
       check_register(scheduler(2), queue_address(0, 5));
-      if (slot_cells[2 * QUEUES_PER_PORT + 5] < 4) fail("resets: queue 5 of port 2 did not send its cells");
+      if (slot_cells[2 * QUEUE_STRIDE + 5] < 4) fail("resets: queue 5 of port 2 did not send its cells");
     end
     traffic_enable = 1'b1;
     cells_low = 1;
@@ -1873,7 +2212,7 @@ module tm_slice_tb;
     traffic_enable = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       queue_first[port] = 0;
-      queue_count[port] = 64;
+      queue_count[port] = QUEUES_PER_PORT;
       port_limit[port] = 300;
     end
     cells_low = 1;
@@ -1883,7 +2222,10 @@ module tm_slice_tb;
     deq_percent = 90;
     wait_cycles(5000);
     $display("bench: %0d reads met a write of their word", tm_macro_fault_pkg::collisions - collisions);
-    reference.collision_slack = tm_macro_fault_pkg::collisions - collisions_at_reset;
+
+    // some of the cells for queues past the last one
+    for (int port = 0; port < PORTS; port++) queue_count[port] = QUEUE_STRIDE;
+    wait_cycles(2000);
     finish_run();
   endtask
 

@@ -53,7 +53,12 @@ package tm_reference_pkg;
   // cycles from an enqueue transfer until the cell surely counts in DEPTH
   localparam int DEPTH_SETTLE = 32;
 
-  localparam int QUEUE_SLOTS = PORTS * QUEUES_PER_PORT;
+  // Queue slots are numbered port * 64 + queue, the full range of the queue
+  // field, so cells for queues past QUEUES_PER_PORT have a slot too. The
+  // power-of-two count also avoids a Verilator 5.046 fault that loses
+  // push_back entries of class queue arrays of other sizes.
+  localparam int QUEUE_STRIDE = 64;
+  localparam int QUEUE_SLOTS = PORTS * QUEUE_STRIDE;
 
   class tm_packet;
     int identity;
@@ -146,7 +151,6 @@ package tm_reference_pkg;
     int free_corrected_high;
     int free_uncorrectable_low;
     int free_uncorrectable_high;
-    int collision_slack;
     int free_count_slack;
 
     // memory BIST
@@ -263,7 +267,6 @@ package tm_reference_pkg;
       free_corrected_high = 0;
       free_uncorrectable_low = 0;
       free_uncorrectable_high = 0;
-      collision_slack = 0;
       free_count_slack = 0;
       bist_phase = 0;
       for (int macro = 0; macro < BIST_MACROS; macro++) begin
@@ -354,7 +357,7 @@ package tm_reference_pkg;
       slot = packet.queue_slot;
       if (packet.status == status) return;
       if (packet.status == ADMISSION_ADMIT || packet.status == ADMISSION_DROP) begin
-        fail($sformatf("model: packet %0d of port %0d queue %0d changes admission", packet.identity, packet.port, slot % QUEUES_PER_PORT));
+        fail($sformatf("model: packet %0d of port %0d queue %0d changes admission", packet.identity, packet.port, slot % QUEUE_STRIDE));
         return;
       end
       if (status == ADMISSION_MAYBE) begin
@@ -387,7 +390,7 @@ package tm_reference_pkg;
     // the streams show what admission did
     function void observe(tm_packet packet, admission_e status, string reason);
       if (packet.classified && (packet.status == ADMISSION_ADMIT || packet.status == ADMISSION_DROP) && packet.status != status) begin
-        fail($sformatf("admission: packet %0d of port %0d queue %0d (%0d cells) should be %s, but %s", packet.identity, packet.port, packet.queue_slot % QUEUES_PER_PORT, packet.cells_declared, (packet.status == ADMISSION_ADMIT) ? "admitted" : "dropped", reason));
+        fail($sformatf("admission: packet %0d of port %0d queue %0d (%0d cells) should be %s, but %s", packet.identity, packet.port, packet.queue_slot % QUEUE_STRIDE, packet.cells_declared, (packet.status == ADMISSION_ADMIT) ? "admitted" : "dropped", reason));
         return;
       end
       packet.observed = 1'b1;
@@ -425,11 +428,11 @@ package tm_reference_pkg;
         if (depth_high + packet.cells_declared <= limit_low) decision = ADMISSION_ADMIT;
         else if (depth_low + packet.cells_declared > limit_high) decision = ADMISSION_DROP;
         else decision = ADMISSION_MAYBE;
-        if (verbose) $display("model: packet %0d q%0d.%0d cells %0d depth %0d..%0d free %0d..%0d shift %0d -> %s", packet.identity, port, slot % QUEUES_PER_PORT, packet.cells_declared, depth_low, depth_high, free_low, free_high, share_shift[slot], decision.name());
+        if (verbose) $display("model: packet %0d q%0d.%0d cells %0d depth %0d..%0d free %0d..%0d shift %0d -> %s", packet.identity, port, slot % QUEUE_STRIDE, packet.cells_declared, depth_low, depth_high, free_low, free_high, share_shift[slot], decision.name());
       end
       if (packet.observed) begin
         if ((decision == ADMISSION_ADMIT || decision == ADMISSION_DROP) && decision != packet.status) begin
-          fail($sformatf("admission: packet %0d of port %0d queue %0d (%0d cells) should be %s, but the streams show otherwise", packet.identity, port, slot % QUEUES_PER_PORT, packet.cells_declared, (decision == ADMISSION_ADMIT) ? "admitted" : "dropped"));
+          fail($sformatf("admission: packet %0d of port %0d queue %0d (%0d cells) should be %s, but the streams show otherwise", packet.identity, port, slot % QUEUE_STRIDE, packet.cells_declared, (decision == ADMISSION_ADMIT) ? "admitted" : "dropped"));
         end
       end else begin
         settle(packet, decision);
@@ -451,7 +454,7 @@ package tm_reference_pkg;
         POINTER_QUEUED: begin
           packet = packets[pointer_packet[pointer]];
           if (packet.status == ADMISSION_ADMIT) begin
-            fail($sformatf("pointer 0x%03x allocated again while queued in port %0d queue %0d: outstanding twice, or its packet %0d was dropped against admission", pointer, packet.port, packet.queue_slot % QUEUES_PER_PORT, packet.identity));
+            fail($sformatf("pointer 0x%03x allocated again while queued in port %0d queue %0d: outstanding twice, or its packet %0d was dropped against admission", pointer, packet.port, packet.queue_slot % QUEUE_STRIDE, packet.identity));
             unlink(pointer);
           end else begin
             observe(packet, ADMISSION_DROP, $sformatf("its pointer 0x%03x was allocated again", pointer));
@@ -489,10 +492,25 @@ package tm_reference_pkg;
       pointer = data[POINTER_WIDTH-1:0];
       queue = data[ENQ_PORT_LSB-1:ENQ_QUEUE_LSB];
       port = data[ENQ_META_LSB-1:ENQ_PORT_LSB];
-      slot = port * QUEUES_PER_PORT + queue;
+      slot = port * QUEUE_STRIDE + queue;
       sop = data[ENQ_META_LSB + META_SOP];
       eop = data[ENQ_META_LSB + META_EOP];
       if (pointer_state[pointer] != POINTER_ALLOCATED) fail($sformatf("bench: enqueue of pointer 0x%03x that is not allocated", pointer));
+
+      // a queue past the last one drops the cell and counts it nowhere
+      if (queue >= QUEUES_PER_PORT) begin
+        index = now_index();
+        pointer_state[pointer] = POINTER_DROPPED;
+        pointer_packet[pointer] = -1;
+        pointer_slot[pointer] = slot;
+        pointer_cycle[pointer] = cycle;
+        certain_drop_at[index]++;
+        certain_drop_total++;
+        possible_drop_at[index]++;
+        possible_drop_total++;
+        return;
+      end
+
       if (sop) begin
         if (open_packet[slot] >= 0) fail($sformatf("bench: start of packet inside an open packet on queue %0d.%0d", port, queue));
         packet = new();
@@ -569,12 +587,12 @@ package tm_reference_pkg;
       end
       if (undecided == 0) return;
       if (undecided > 1) begin
-        fail($sformatf("bench: %0d undecided packets on port %0d queue %0d", undecided, slot / QUEUES_PER_PORT, slot % QUEUES_PER_PORT));
+        fail($sformatf("bench: %0d undecided packets on port %0d queue %0d", undecided, slot / QUEUE_STRIDE, slot % QUEUE_STRIDE));
         return;
       end
       if (value == dropped_certain[slot] + packet.cells_seen) observe(packet, ADMISSION_DROP, "DROP_COUNT counts it");
       else if (value == dropped_certain[slot]) observe(packet, ADMISSION_ADMIT, "DROP_COUNT leaves it out");
-      else fail($sformatf("DROP_COUNT of port %0d queue %0d is %0d, expected %0d or %0d", slot / QUEUES_PER_PORT, slot % QUEUES_PER_PORT, value, dropped_certain[slot], dropped_certain[slot] + packet.cells_seen));
+      else fail($sformatf("DROP_COUNT of port %0d queue %0d is %0d, expected %0d or %0d", slot / QUEUE_STRIDE, slot % QUEUE_STRIDE, value, dropped_certain[slot], dropped_certain[slot] + packet.cells_seen));
     endfunction
 
     // the test names a cell whose link entry holds an uncorrectable error
@@ -602,7 +620,7 @@ package tm_reference_pkg;
       pointer = data[POINTER_WIDTH-1:0];
       queue = data[ENQ_PORT_LSB-1:ENQ_QUEUE_LSB];
       port = data[ENQ_META_LSB-1:ENQ_PORT_LSB];
-      slot = port * QUEUES_PER_PORT + queue;
+      slot = port * QUEUE_STRIDE + queue;
       mark = data[DEQ_MARK];
       abort = data[DEQ_ABORT];
       eop = data[ENQ_META_LSB + META_EOP];
@@ -620,7 +638,7 @@ package tm_reference_pkg;
         return;
       end
       if (pointer_slot[pointer] != slot) begin
-        fail($sformatf("dequeue of pointer 0x%03x on port %0d queue %0d, enqueued to port %0d queue %0d", pointer, port, queue, pointer_slot[pointer] / QUEUES_PER_PORT, pointer_slot[pointer] % QUEUES_PER_PORT));
+        fail($sformatf("dequeue of pointer 0x%03x on port %0d queue %0d, enqueued to port %0d queue %0d", pointer, port, queue, pointer_slot[pointer] / QUEUE_STRIDE, pointer_slot[pointer] % QUEUE_STRIDE));
         slot = pointer_slot[pointer];
       end
       if (data[ENQ_META_LSB + META_WIDTH - 1:ENQ_META_LSB] != pointer_meta[pointer]) begin
@@ -697,7 +715,7 @@ package tm_reference_pkg;
     function int port_backlog(int port);
       int total;
       total = 0;
-      for (int queue = 0; queue < QUEUES_PER_PORT; queue++) total += queue_list[port * QUEUES_PER_PORT + queue].size();
+      for (int queue = 0; queue < QUEUES_PER_PORT; queue++) total += queue_list[port * QUEUE_STRIDE + queue].size();
       return total;
     endfunction
 
@@ -715,7 +733,7 @@ package tm_reference_pkg;
           tm_packet packet;
           packet = packets[pointer_packet[queue_list[slot][0]]];
           if (packet.status == ADMISSION_ADMIT) begin
-            fail($sformatf("port %0d queue %0d kept pointer 0x%03x after the drain", slot / QUEUES_PER_PORT, slot % QUEUES_PER_PORT, queue_list[slot][0]));
+            fail($sformatf("port %0d queue %0d kept pointer 0x%03x after the drain", slot / QUEUE_STRIDE, slot % QUEUE_STRIDE, queue_list[slot][0]));
             void'(queue_list[slot].pop_front());
           end else begin
             observe(packet, ADMISSION_DROP, "it never left");
@@ -829,7 +847,7 @@ package tm_reference_pkg;
           port = target - TARGET_QSCHED0;
           queue = address[7:0];
           request_port = port;
-          request_slot = port * QUEUES_PER_PORT + queue;
+          request_slot = port * QUEUE_STRIDE + queue % QUEUE_STRIDE;
           if (address[15:8] <= 8'h09 && queue < QUEUES_PER_PORT) begin
             case (address[15:8])
               8'h00: begin
@@ -913,16 +931,14 @@ package tm_reference_pkg;
     function longint counter_value(int counter, bit low_end);
       int port;
       int slot;
-      int error_slack;
       port = request_port;
       slot = request_slot;
-      error_slack = low_end ? 0 : collision_slack;
       case (counter)
         2: return low_end ? longint'(limit_total[port] + snapshot_returned - dequeued_port[port] - granted_slack(port)) : longint'(limit_total[port] + returned[port] - snapshot_dequeued_port);
         3: return enqueued_total;
         4: return dequeued_total;
-        10: return low_end ? link_corrected_low : link_corrected_high + error_slack;
-        11: return low_end ? link_uncorrectable_low : link_uncorrectable_high + error_slack;
+        10: return low_end ? link_corrected_low : link_corrected_high;
+        11: return low_end ? link_uncorrectable_low : link_uncorrectable_high;
         12: return low_end ? free_corrected_low : free_corrected_high;
         13: return low_end ? free_uncorrectable_low : free_uncorrectable_high;
         20: return low_end ? longint'(snapshot_admitted - dequeued[slot] - granted_slack(port)) : longint'(admitted_possible[slot] - snapshot_dequeued_slot);
