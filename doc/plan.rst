@@ -385,38 +385,48 @@ The queue count per port is ``QUEUES_PER_PORT`` in the package. It is planned at
 Trial synthesis
 ---------------
 
-**This section is filled from the first synthesis run.** The counts below decide ``QUEUES_PER_PORT`` and the chain counts, and correct the partition outlines and the die.
+The first synthesis runs of the flow (ORFS with Yosys, worst-case corner, LVT and RVT, adder map off) gave the counts below. Area includes the macros. The scheduler came out well above its estimate, so its selector was reworked first. Its first level now keeps a registered order of the tags within each group of eight instead of comparing every pair, and the congestion mark compares only the group winners. That took 54,297 cells at 64 queues down to 47,684.
 
-.. list-table:: First synthesis (not yet run)
+.. list-table:: First synthesis
    :header-rows: 1
 
    * - Level
      - ``QUEUES_PER_PORT``
      - Cells
      - Flip-flops
-     - Cell area (um2)
+     - Area (um2)
      - SLVT share
+   * - ``tm_qsched``, first RTL
+     - 64
+     - 54,297
+     - 5,215
+     - 6,793.7
+     - 0%
    * - ``tm_qsched``
      - 64
-     - 
-     - 
-     - 
-     - 
+     - 47,684
+     - 5,439
+     - 6,301.0
+     - 0%
    * - ``tm_qsched``
      - 40
-     - 
-     - 
-     - 
-     - 
+     - 32,391
+     - 3,795
+     - 4,416.5
+     - 0%
    * - ``tm_bufmgr``
      - 
+     - 18,024
+     - 3,053
+     - 9,011.5
+     - 0%
+   * - ``tm_slice`` (own logic)
+     - 40
+     - 7,388
+     - 1,361
      - 
-     - 
-     - 
-     - 
-   * - ``tm_slice``
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 0%
+
+Four schedulers come nearest 96,000 cells at the bottom of the accepted range, so ``QUEUES_PER_PORT`` is 40. Throughput does not change, because the queue field stays 6 bits wide and the 64-word macros are kept. The slice then totals about 155,000 cells (4 x 32,391 + 18,024 + 7,388), against the estimate of 125,000. Each scheduler is about 8,000 cells above its estimate of 24,000, mostly in the per-queue head, depth and tag registers with their synchronous resets and load enables.
+
+The scheduler's outline follows from its area at 54% utilization, 63.9 x 133.9 um, the height of the buffer manager (129.6 x 133.9 um). With channels of 10.4 um and a band of 41 um, the die becomes 433.7 x 185.2 um, a ratio of 2.34. The flop counts give 10 chains in a scheduler and 8 in the buffer manager at 400 flops a chain. The ports keep 16 and 12 chains, so that the chains stay near 240 flops and leave room for growth.
