@@ -543,6 +543,10 @@ module tm_slice_tb;
     return ((a - b) & 16'hFFFF) >= 16'h8000;
   endfunction
 
+  // packet lock of each watched port
+  bit order_locked[PORTS];
+  int order_locked_queue[PORTS];
+
   // a watched queue that becomes backlogged takes the virtual time
   function void order_enqueue(logic [ENQ_WIDTH-1:0] data);
     int port;
@@ -557,7 +561,8 @@ module tm_slice_tb;
   endfunction
 
   // Grants of a watched port go to the smallest finish tag, ties to the
-  // lower queue. The test paces grants by credits, so every backlogged
+  // lower queue, except inside a packet, where the port stays with the
+  // packet's queue. The test paces grants by credits, so every backlogged
   // queue is eligible at each grant.
   function void order_dequeue(logic [DEQ_WIDTH-1:0] data);
     int port;
@@ -575,7 +580,7 @@ module tm_slice_tb;
       if (order_cells[port * QUEUE_STRIDE + candidate] == 0) continue;
       if (expected < 0 || tag_before(order_tag[port * QUEUE_STRIDE + candidate], order_tag[port * QUEUE_STRIDE + expected])) expected = candidate;
     end
-    if (queue != expected) begin
+    if (queue != expected && !(order_locked[port] && order_locked_queue[port] == queue)) begin
       fail($sformatf("order: grant %0d of port %0d went to queue %0d (tag %0d), expected queue %0d (tag %0d), virtual time %0d", order_grants[port], port, queue, order_tag[slot], expected, (expected < 0) ? -1 : order_tag[port * QUEUE_STRIDE + expected], order_time[port]));
     end
     if (queue >= QUEUES_PER_PORT || order_cells[slot] == 0) return;
@@ -585,6 +590,8 @@ module tm_slice_tb;
     order_tag[slot] = (start + (bytes << reference.weight_shift[slot])) & 16'hFFFF;
     order_cells[slot]--;
     order_grants[port]++;
+    order_locked[port] = !data[ENQ_META_LSB + META_EOP];
+    order_locked_queue[port] = queue;
   endfunction
 
   // judge one edge and choose the inputs for the next
