@@ -118,3 +118,19 @@ cross-paths: $(FLOW_BUILD)/tm_slice/place.done
 .PHONY: flow-partitions flow-all
 flow-partitions: qsched-place bufmgr-place
 flow-all: slice-place cross-paths
+
+# Top synthesis for the early sign-off in CI, with the partitions as
+# black boxes and none of their views
+.PHONY: slice-synth-early
+slice-synth-early:
+	$(call flow_orfs_early) clean_synth
+	$(call flow_orfs_early) $(FLOW_REPO)/build/flow-early/tm_slice/results/asap7/tm_slice/base/1_2_yosys.v
+	python3 $(FLOW_REPO)/scripts/flow/strip_box_parameters.py \
+		$(FLOW_REPO)/build/flow-early/tm_slice/results/asap7/tm_slice/base/1_2_yosys.v \
+		$(FLOW_REPO)/build/flow-early/tm_slice/synth_early.v
+
+flow_orfs_early = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	REPO=$(FLOW_REPO) WORK_HOME=$(FLOW_REPO)/build/flow-early/tm_slice \
+	DESIGN_CONFIG=$(FLOW_REPO)/flow/config/tm_slice.mk \
+	NUM_CORES=$(FLOW_CORES) SIGNOFF_MODE=func TOP_EARLY=1 \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'

@@ -8,11 +8,14 @@
 # evenly over the span. A port takes the first line whose pattern it
 # matches.
 
+# The credit pins sit in the band's part of the east edge: beside the
+# partition row the channel to the die edge holds no room for their
+# input buffers.
 set pin_order(tm_slice) {
     south {0.04 0.46} M5 {alloc_* enq_* deq_*}
     south centre      M5 {clk scan_clk rst_n}
     south {0.54 0.96} M5 {cfg_in_* cfg_out_*}
-    east  {0.30 0.70} M4 {credit_return*}
+    east  {0.06 0.18} M4 {credit_return*}
     north {0.04 0.96} M5 {test_mode scan_en scan_in_* scan_out_* test_bist_done test_bist_fail}
 }
 

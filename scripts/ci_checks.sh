@@ -70,7 +70,7 @@ tail -3 build/ci/slice_synth.log
 record slice_synth $status
 
 step "early sign-off: tm_slice on its synthesized netlist"
-signoff run signoff/tm_slice.toml --early build/flow-early/tm_slice/results/asap7/tm_slice/base/1_2_yosys.v \
+signoff run signoff/tm_slice.toml --early build/flow-early/tm_slice/synth_early.v \
   --out build/signoff/ci-early-slice
 record early_slice $?
 

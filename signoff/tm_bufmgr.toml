@@ -30,7 +30,11 @@ input_pct = [0, 35]
 
 [[timing.port]]
 name = ["return_*"]
-output_pct = [0, 90]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = ["alloc_*"]
+input_pct = [0, 35]
 
 [[timing.port]]
 name = ["*"]

@@ -26,11 +26,19 @@ sdc = ["constraints/tm_qsched/tm_qsched.sdc"]
 # Port budgets of the partition (flow/budgets.tcl): share of the period outside
 [[timing.port]]
 name = ["cand_*"]
-output_pct = [0, 85]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["ready"]
+output_pct = [0, 70]
 
 [[timing.port]]
 name = ["head_*"]
-input_pct = [0, 55]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["grant_*"]
+input_pct = [0, 30]
 
 [[timing.port]]
 name = ["*"]

@@ -30,18 +30,23 @@ set_clock_uncertainty -hold 8 [get_clocks $clock]
 # mbist holds the same values as func. Its BIST selects are registers
 # in the sequencer and the collars, which case analysis cannot name, so
 # mbist times the same paths as func.
+# The clock that a mode does not use is held low at its pin, as the
+# tester and the clock source do.
 switch $mode {
     func - mbist {
         set_case_analysis 0 [ports_of test_mode]
         set_case_analysis 0 [ports_of scan_en]
+        set_case_analysis 0 [ports_of scan_clk]
     }
     shift {
         set_case_analysis 1 [ports_of test_mode]
         set_case_analysis 1 [ports_of scan_en]
+        set_case_analysis 0 [ports_of clk]
     }
     capture {
         set_case_analysis 1 [ports_of test_mode]
         set_case_analysis 0 [ports_of scan_en]
+        set_case_analysis 0 [ports_of clk]
     }
 }
 

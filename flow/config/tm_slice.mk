@@ -4,10 +4,12 @@ export DESIGN_NAME = tm_slice
 export DESIGN_NICKNAME = tm_slice
 include $(REPO)/flow/config/common.mk
 
-# The partitions stand as black boxes from their own placed runs.
+# The partitions stand as black boxes from their own placed runs. Their
+# RTL stays out: slang elaborates a black-boxed module's body all the
+# same, and the abstract's Liberty gives the ports.
 export ABSTRACTS ?= $(REPO)/build/flow/abstracts
 export SYNTH_BLACKBOXES = tm_qsched tm_bufmgr
-export LEVEL_RTL ?= $(sort $(wildcard $(REPO)/rtl/slice/*.sv $(REPO)/rtl/qsched/*.sv $(REPO)/rtl/bufmgr/*.sv))
+export LEVEL_RTL ?= $(sort $(wildcard $(REPO)/rtl/slice/*.sv))
 export VERILOG_FILES = $(REPO)/rtl/tm_pkg.sv $(sort $(wildcard $(REPO)/rtl/common/*.sv)) $(LEVEL_RTL)
 export SDC_FILE = $(REPO)/constraints/tm_slice/tm_slice.sdc
 
@@ -28,3 +30,13 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(REPO)/flow/hooks/pdn_top.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
+
+# Synthesis for the early sign-off in CI, before any partition is placed:
+# the partitions stay black boxes from their RTL ports, with no views.
+ifeq ($(TOP_EARLY),1)
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS =
+export LEVEL_RTL = $(sort $(wildcard $(REPO)/rtl/slice/*.sv)) $(sort $(wildcard $(REPO)/rtl/qsched/*.sv)) $(sort $(wildcard $(REPO)/rtl/bufmgr/*.sv))
+endif

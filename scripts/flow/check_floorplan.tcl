@@ -205,8 +205,12 @@ if {[info exists ::env(MAX_ROUTING_LAYER)]} {
 # Scan chains, traced from each scan_in port through SI and QN, and
 # through the buffers and inverters that repair may have added
 proc next_in_chain {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set follow "NULL"
+    set queue [list $net]
+    set seen 0
+    while {[llength $queue] && $seen < 64} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        incr seen
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -214,13 +218,9 @@ proc next_in_chain {net} {
                 return [[$inst findITerm QN] getNet]
             }
             if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                set follow [[$inst findITerm Y] getNet]
+                lappend queue [[$inst findITerm Y] getNet]
             }
         }
-        if {$follow eq "NULL"} {
-            return NULL
-        }
-        set net $follow
     }
     return NULL
 }

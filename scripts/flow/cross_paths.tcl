@@ -26,11 +26,11 @@ read_verilog $views/tm_slice.v
 link_design tm_slice
 
 # Parasitics, each partition copy at its own path
-read_spef $views/tm_slice.spef
+read_spef $views/tm_slice_slow.spef
 foreach instance {u_qsched0 u_qsched1 u_qsched2 u_qsched3} {
-    read_spef -path $instance $views/tm_qsched.spef
+    read_spef -path $instance $views/tm_qsched_slow.spef
 }
-read_spef -path u_bufmgr $views/tm_bufmgr.spef
+read_spef -path u_bufmgr $views/tm_bufmgr_slow.spef
 
 # Top constraints in func mode, and the macro derate of the partitions
 set ::env(SIGNOFF_MODE) func

@@ -1,5 +1,35 @@
 # Scan chain stitching
 
+# Whether a net reaches a macro or partition pin, through the port
+# buffers that placement adds.
+proc reaches_block {net depth} {
+    if {$net eq "NULL" || $depth > 8} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return 1
+        }
+        if {[string match BUF* [[$inst getMaster] getName]] &&
+            [reaches_block [[$inst findITerm Y] getNet] [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Whether a scan flop is clocked through a gate that only the test_mode
+# port enables (the observe flops behind each macro).
+proc clock_stopped_in_func {inst} {
+    set gate [source_inst [[$inst findITerm CLK] getNet]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        return 0
+    }
+    return [from_port [[$gate findITerm ENA] getNet] test_mode]
+}
+
 # Order the scan flops by placement, in rows of ROW um snaking east and
 # west, and share them over the scan_in/scan_out pairs of the block. A
 # chain may hold at most LIMIT flops.
@@ -22,7 +52,10 @@ proc scan_stitch_chains {{limit 400} {row 10.0}} {
 
     set inputs {}
     foreach bterm [$block getBTerms] {
-        if {[regexp {^scan_in(\w*)\[([0-9]+)\]$} [$bterm getName] -> suffix index]} {
+        if {![regexp {^scan_in(\w*)\[([0-9]+)\]$} [$bterm getName] -> suffix index]} continue
+        # At the top, the partitions' scan pins pass through to their own
+        # ports: take only ports that no partition uses.
+        if {![reaches_block [$bterm getNet] 0]} {
             lappend inputs [list $index $bterm [$block findBTerm "scan_out$suffix\[$index\]"]]
         }
     }
@@ -45,6 +78,19 @@ proc scan_stitch_chains {{limit 400} {row 10.0}} {
         }
         set chain [lrange $flops $position [expr {$position + $length - 1}]]
         incr position $length
+
+        # A chain must not end on an observe flop: its clock is stopped in
+        # func, so the scan_out port would have no arrival there and the
+        # partition's timing model no arc to it.
+        set last [expr {[llength $chain] - 1}]
+        for {set k $last} {$k >= 0} {incr k -1} {
+            if {![clock_stopped_in_func [lindex $chain $k 2]]} break
+        }
+        if {$k >= 0 && $k < $last} {
+            set keep [lindex $chain $k]
+            set chain [lreplace $chain $k $k]
+            lappend chain $keep
+        }
         set previous [$scan_in getNet]
         foreach item $chain {
             set si [[lindex $item 2] findITerm SI]

@@ -6,4 +6,4 @@ set out $::env(VIEW_DIR)
 file mkdir $out
 write_verilog -remove_cells {TAPCELL*} $out/$::env(DESIGN_NAME).v
 estimate_parasitics -placement -spef_file $out/$::env(DESIGN_NAME).spef
-puts "views: $out/$::env(DESIGN_NAME).v and .spef written"
+puts "views: $out/$::env(DESIGN_NAME).v and its SPEF for each corner written"

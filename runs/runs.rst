@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run of the flow that decided something, oldest first. Timing is setup at SS (0.63 V, 100 C) with placement parasitics and ideal clocks, 32 ps uncertainty and 5% derates, in ps. Hold is the worst of SS and FF. Overflow and DRC counts come after global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synthesis-1
+     - tm_qsched, 64 queues
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,793.7
+   * - synthesis-2
+     - tm_qsched, 40 queues
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,416.5
+   * - placement-1
+     - tm_qsched
+     - detailed placement
+     - -226.1
+     - -410,695
+     - 
+     - 
+     - 
+     - 4,351.1 cells, 468 macros
+   * - placement-1
+     - tm_bufmgr
+     - detailed placement
+     - -212.4
+     - -4,357.4
+     - 
+     - 
+     - 
+     - 2,681.7 cells, 6,742 macros
+   * - placement-1
+     - tm_slice
+     - detailed placement
+     - -139.0
+     - -139.0
+     - 11.8
+     - 
+     - 
+     - 1,090.4 cells
+   * - placement-2
+     - tm_qsched
+     - detailed placement
+     - -3.9
+     - -6.1
+     - -6.7
+     - 
+     - 
+     - 4,338.4 cells, 468 macros
+   * - placement-2
+     - tm_bufmgr
+     - detailed placement
+     - -0.7
+     - -0.7
+     - -3.6
+     - 
+     - 
+     - 2,684.5 cells, 6,742 macros
