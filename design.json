@@ -94,6 +94,12 @@
         "tb/macros/tm_regfile_model.sv",
         "tb/macros/fakeregfile_128x64.sv"
       ]
+    },
+    {
+      "name": "tm_qsched"
+    },
+    {
+      "name": "tm_bufmgr"
     }
   ],
   "platform": "asap7",

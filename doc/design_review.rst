@@ -97,7 +97,46 @@ Second review
      - Three observation flip-flops in each memory wrapper capture the XOR of the macro inputs after the test mux. They are clocked only in test mode, and the scan modes select the functional inputs.
      - Scan shift and capture simulation, which comes with scan stitching and does not exist yet
 
-Model checking
---------------
+Model checking and bench
+------------------------
 
-**Rows for the cases found by the Murphi models of the queue pipeline are added in this section, in the form of the tables above.**
+The Murphi models found no fault in the queue protocol as specified. Their variants with a protection removed fail, which shows that each protection is needed and that the models can see the fault. The bench and synthesis found the remaining rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - M1
+     - Serious
+     - If a cell's pointer were freed before the head return of its grant had passed the hazard tracker, the pointer could be allocated again and linked into another queue. The old return would then match the new tracker entry and take a cell of the other queue as its next head.
+     - None needed in the design: the four-stage delay line holds every dequeue until its next head has returned, so a pointer is freed at edge 7 at the earliest and its new link write is registered at edge 13 at the earliest. The interface specification frees a pointer only at its dequeue transfer.
+     - Murphi message model variant without the hold, which fails as expected; the bench's ownership check
+   * - M2
+     - Serious
+     - An enqueue behind a queue's only cell, two cycles before that cell's grant, writes the link word on the same edge as the grant's read or just after it. A tracker that forgets the write too early leaves a stale next head.
+     - The tracker keeps each link write for six cycles after the top registers it, which covers the memory write three edges later and every read that could have sampled the word before.
+     - Murphi pipeline model and its variants without the tracker and with a three-entry tracker, which fail as expected; the hazards run's refills at every distance from the last grant
+   * - B1
+     - Minor
+     - The collar's range check truncated 128 to 0 in seven bits, so the 24 collars of the buffer manager skipped every March step and always passed.
+     - The check compares eight-bit values.
+     - BIST run with a stuck word in every one of the 32 macros
+   * - B2
+     - Minor
+     - The two pointers waiting in the top's allocation output were counted as handed out, so FREE_COUNT read two low and admission dropped packets at the limit early.
+     - The buffer manager's offer stage drives the allocation pins, and the free counts follow the pin transfers.
+     - Admission run with packets that straddle the limit
+   * - B3
+     - Minor
+     - A link read that met a write of the same word on the same edge counted a false uncorrectable error.
+     - The buffer manager does not count errors on such reads.
+     - Every run checks the link error counters exactly
+   * - B4
+     - Minor
+     - Two backlogged queues whose weights ask for more than a queue can take in five cycles alternate, and their finish tags drift apart until the modulo compare inverts.
+     - A grant starts from the port's virtual time when the queue's tag lags behind it.
+     - Shaping run, weights on every port with tags past 8,192

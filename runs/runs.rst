@@ -78,3 +78,14 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 
      - 
      - 2,684.5 cells, 6,742 macros
+   * - placement-2
+     - tm_slice
+     - detailed placement
+     - -35.6
+     - -35.6
+     - 11.4
+     - 
+     - 
+     - 1,091.7 cells
+
+The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.

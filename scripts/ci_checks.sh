@@ -34,19 +34,21 @@ signoff run signoff/tm_slice.toml --only lock,design,bench,coverage,mutants -j 6
   --out build/signoff/ci-function > build/ci/function.log 2>&1 &
 function_job=$!
 
-step "flow: tm_qsched through global placement"
-make --no-print-directory qsched-gpl FLOW_CORES=6 > build/ci/qsched_gpl.log 2>&1
+# Global placement alone leaves cells in the macro keep-outs, so the
+# floorplan check needs the legalized placement.
+step "flow: tm_qsched through placement"
+make --no-print-directory qsched-place FLOW_CORES=6 > build/ci/qsched_place.log 2>&1
 status=$?
-tail -5 build/ci/qsched_gpl.log
-record qsched_gpl $status
+tail -5 build/ci/qsched_place.log
+record qsched_place $status
 
 qsched_results=build/flow/tm_qsched/results/asap7/tm_qsched/base
 step "early sign-off: tm_qsched on its placed database"
-signoff run signoff/tm_qsched.toml --early "$qsched_results/3_3_place_gp.odb" --out build/signoff/ci-early-qsched
+signoff run signoff/tm_qsched.toml --early "$qsched_results/3_place.odb" --out build/signoff/ci-early-qsched
 record early_qsched $?
 
 step "floorplan and scan targets: tm_qsched"
-CHECK_LEVEL=tm_qsched CHECK_DESIGN="$qsched_results/3_3_place_gp.odb" MAX_ROUTING_LAYER=M6 \
+CHECK_LEVEL=tm_qsched CHECK_DESIGN="$qsched_results/3_place.odb" MAX_ROUTING_LAYER=M6 \
   openroad -exit -no_init -threads 4 scripts/flow/check_floorplan.tcl > build/ci/check_floorplan.log 2>&1
 status=$?
 grep '^check_floorplan:' build/ci/check_floorplan.log

@@ -50,7 +50,7 @@ def main():
     clk = {"port": "clk", "period_ns": 1.066667, "target_ns": 1.066667}
     scan_clk = {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
     everything = common + levels["tm_bufmgr"] + levels["tm_qsched"] + levels["tm_slice"]
-    macros = [macro("fakeregfile_64x64"), macro("fakeregfile_128x64")]
+    macros = [macro("fakeregfile_64x64"), macro("fakeregfile_128x64"), {"name": "tm_qsched"}, {"name": "tm_bufmgr"}]
 
     designs = {"design.json": describe("tm_slice", everything, bench, None, macros, [clk, scan_clk])}
     for level, instance, memory in (("tm_qsched", "dut.u_qsched0", "fakeregfile_64x64"),

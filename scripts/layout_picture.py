@@ -7,6 +7,9 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = os.environ["LAYOUT_LEFS"].split()
 options.lefdef_config.produce_cell_outlines = True
 
+# leave the power grid out, so that partitions and macros show
+options.lefdef_config.produce_special_routing = False
+
 view = pya.LayoutView()
 view.load_layout(os.environ["LAYOUT_DEF"], options, True)
 view.max_hier()

@@ -23,6 +23,20 @@ sdc = ["constraints/tm_slice/tm_slice.sdc"]
 name = "mbist"
 sdc = ["constraints/tm_slice/tm_slice.sdc"]
 
+# Reset, scan and test status pins in the functional modes, with the streams' share
+[[timing.port]]
+name = ["rst_n", "scan_in_*", "scan_out_*", "test_bist_*"]
+modes = ["func", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Every port in the scan modes, against the 100 MHz scan clock
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # hardened partitions, as built by the flow
 [[macro]]
 name = "tm_qsched"

@@ -22,10 +22,10 @@ Figures below come from commit COMMIT unless a row names another run.
 | RTL line and branch coverage | 90% | 99.2% and 98.9% | signoff coverage (func-1) |
 | Mutants caught, general and control | 85% and 70% | 96.7% and 95.0% | signoff mutants (func-1) |
 | Queue-protocol models (Murphi) | no violation | pass, 2.35 M and 0.24 M states | make model |
-| Placed setup WNS at SS, tm_qsched | -53 ps (5% of the period) | QWNS | placement-2 |
-| Placed setup WNS at SS, tm_bufmgr | -53 ps | BWNS | placement-2 |
-| Placed setup WNS at SS, tm_slice on the partition views | -53 ps | SWNS | placement-2 |
-| SLVT share of cells | at most 28% | SLVT | placement-2 |
+| Placed setup WNS at SS, tm_qsched | -53 ps (5% of the period) | -3.9 ps | placement-2 |
+| Placed setup WNS at SS, tm_bufmgr | -53 ps | -0.7 ps | placement-2 |
+| Placed setup WNS at SS, tm_slice on the partition views | -53 ps | -35.6 ps, on a scan output timed in func mode; functional paths meet | placement-2 |
+| SLVT share of cells | at most 28% | 3.7% (4.4% in each scheduler, 0.1% buffer manager, 0% top) | placement-2 |
 | Scan chains | at most 400 flops | 16 a scheduler, 12 buffer manager, 8 top, at most 238 flops | placement-2 |
 | Cells, tm_qsched (ceiling) | 48,000 | 32,391 at 40 queues | synthesis |
 | Cells, tm_bufmgr (ceiling) | 36,000 | 18,024 | synthesis |
