@@ -25,6 +25,7 @@ Figures below come from commit COMMIT unless a row names another run.
 | Placed setup WNS at SS, tm_qsched | -53 ps (5% of the period) | -3.9 ps | placement-2 |
 | Placed setup WNS at SS, tm_bufmgr | -53 ps | -0.7 ps | placement-2 |
 | Placed setup WNS at SS, tm_slice on the partition views | -53 ps | -35.6 ps, on a scan output timed in func mode; functional paths meet | placement-2 |
+| Cross-partition single-cycle paths, flat on the placed netlists | -53 ps before the clock tree | candidate to grant -4.2 ps, grant to macro address +283.9 ps, return to head flops +132.1 ps | placement-2, make cross-paths |
 | SLVT share of cells | at most 28% | 3.7% (4.4% in each scheduler, 0.1% buffer manager, 0% top) | placement-2 |
 | Scan chains | at most 400 flops | 16 a scheduler, 12 buffer manager, 8 top, at most 238 flops | placement-2 |
 | Cells, tm_qsched (ceiling) | 48,000 | 32,391 at 40 queues | synthesis |
@@ -33,7 +34,7 @@ Figures below come from commit COMMIT unless a row names another run.
 | Outline near 2:1 | near 2:1 | 433.7 x 185.2 um, 2.34:1 | floorplan |
 | Setup and hold in every mode after routing, IR drop, DRC, LVS | as specified | not run | |
 
-Open: clock trees, routing, GDS and hand-off views at every level; the full sign-off runs in all four modes; flat timing with extracted parasitics; scan shift simulation; the four-state simulation; IR drop; the outline is 2.34:1, wider than near 2:1, because the schedulers grew with their 40 queues; the slice is about 155,000 cells against the estimate of 125,000 (doc/plan.rst, Trial synthesis). Listed misses are in signoff/pending.
+Open: clock trees, routing, GDS and hand-off views at every level; the full sign-off runs in all four modes; flat timing with extracted parasitics; scan shift simulation; the four-state simulation; IR drop; the outline is 2.34:1, wider than near 2:1, because the schedulers grew with their 40 queues; the slice is about 155,000 cells against the estimate of 125,000 (doc/plan.rst, Trial synthesis). Open items with their figures are listed in signoff/pending.
 
 ## Using it
 
