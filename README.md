@@ -10,7 +10,7 @@ The picture is the placed top level with its five partitions (run placement-2, s
 
 **Not signed off.** The design is placed at every level at full size; clock trees, routing, GDS and the full `signoff` runs have not been made yet. The RTL, the testbench and the queue-protocol models pass.
 
-Figures below come from commit COMMIT unless a row names another run.
+Figures below come from commit a681d5c. The RTL, bench and tm_qsched rows were repeated by `make test` on a clean clone of that commit (16 minutes, 10 passed, 0 failed); the other placed figures are from run placement-2 on the same RTL. Two mutants survive in the draw (a lost reset of the tag order in u_qsched3 and one queue's tag update), within the bars.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
