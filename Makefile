@@ -15,7 +15,8 @@ help:
 	@echo "make flow-all         every level through placement"
 	@echo "make qsched-gpl       tm_qsched through global placement"
 	@echo "make early            signoff --early on every level"
-	@echo "make signoff          every level to GDS, then the sign-off runs"
+	@echo "make flow-final       every level to GDS, with the partitions' hand-off views"
+	@echo "make signoff          every level to GDS, then the sign-off runs and own checks"
 
 # checks run on every landing
 test:
@@ -35,6 +36,9 @@ early:
 
 floorplan-check:
 	scripts/flow/run_check.sh tm_qsched $(call flow_results,tm_qsched)/3_place.odb $(FLOW_BUILD)/tm_qsched
+
+signoff:
+	scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

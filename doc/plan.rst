@@ -192,6 +192,8 @@ The slice has one functional clock, ``clk``, at 1.0667 ns. The scan clock ``scan
 
 The clock mux sits at the centre of the band. The top tree drives the five partition clock pins and the top's own registers, each partition builds its own tree from its clock pin, and the top balances to the partitions' insertion delay.
 
+The trees are built at the slow corner and judged on the routed design with extracted parasitics, at SS for insertion delay and at SS and FF for skew. Each partition's tree must reach its registers and macro clock pins within 350 ps of its clock pin, with at most 60 ps of skew among them. Flat across the slice, the arrivals at every register and macro clock pin must lie within 100 ps of each other, so the top's tree delays its own registers by about one partition insertion delay. Skew here is the spread of arrival times, which is what the cross-partition paths see.
+
 .. list-table:: Modes
    :header-rows: 1
 

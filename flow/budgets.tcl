@@ -25,6 +25,12 @@ set budget_default_input 0.50
 # A register's clock-to-output at SS is 120 to 180 ps, so no output that
 # leaves a register gets less than 20% inside.
 #
+# A scan chain can end on any flop of a partition, so a scan output gets
+# 45% inside to cross the partition to its north edge. In the scan modes
+# the 10 ns test clock leaves every scan path slack, but in func and
+# mbist the path is timed against clk all the same, and the top keeps
+# 15% to carry it through the test strip to its own scan_out port.
+#
 # The grant and the allocation handshake reach registers through decode
 # logic (the grant updates the granted queue's state), so the top keeps
 # only its register and wire, 30% and 35%.
@@ -34,11 +40,13 @@ set budget_ports {
         input  head_*   0.50
         input  grant_*  0.30
         output ready    0.70
+        output scan_out* 0.55
     }
     tm_bufmgr {
         input  link_read_* 0.35
         output return_*    0.80
         input  alloc_*     0.35
+        output scan_out*   0.55
     }
 }
 

@@ -1,8 +1,8 @@
-# Physical flow: synthesis to placement for every level
+# Physical flow for every level
 
 FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_REPO)/build/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= 6
 FLOW_MODE ?= func
 
 # DFFHQx4 has no scan twin, so the flops must map to DFFHQN. The platform
@@ -24,7 +24,7 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 # Inputs of each stage, hashed so that a stage reruns only when one of
 # them changes in content
-FLOW_COMMON = $(FLOW_REPO)/flow/flow.mk $(FLOW_REPO)/flow/config/common.mk
+FLOW_COMMON = $(FLOW_REPO)/flow/config/common.mk
 FLOW_SYNTH_INPUTS = $(FLOW_REPO)/rtl/tm_pkg.sv $(sort $(wildcard $(FLOW_REPO)/rtl/common/*.sv)) \
 	$(FLOW_REPO)/constraints/common.tcl $(FLOW_REPO)/flow/budgets.tcl
 FLOW_FLOORPLAN_INPUTS = $(FLOW_REPO)/flow/pin_order.tcl \
@@ -33,6 +33,10 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_REPO)/flow/pin_order.tcl \
 	$(addprefix $(FLOW_REPO)/scripts/flow/,pins_util.tcl floorplan_util.tcl flow_checks.tcl scan_replace.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,scan_stitch.tcl pre_resize.tcl pre_detail_place.tcl post_place.tcl) \
 	$(addprefix $(FLOW_REPO)/scripts/flow/,scan_chains.tcl flow_checks.tcl)
+
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_cts.tcl post_cts.tcl)
+FLOW_ROUTE_INPUTS = $(FLOW_REPO)/flow/config/common.mk
+FLOW_FINAL_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_final_report.tcl)
 
 flow_synth_inputs = $(FLOW_COMMON) $(FLOW_SYNTH_INPUTS) $(FLOW_REPO)/flow/config/$(1).mk \
 	$(FLOW_REPO)/constraints/$(1)/$(1).sdc $(sort $(wildcard $(FLOW_REPO)/rtl/$(2)/*.sv))
@@ -44,7 +48,7 @@ flow-force:
 define flow_hash
 $(FLOW_BUILD)/$(1)/$(2).hash: flow-force
 	@mkdir -p $$(@D)
-	@(echo "$(FLOW_MODE) $(FLOW_ARGS)"; cat $(3)) | sha256sum > $$@.new
+	@(echo "$(FLOW_MODE) $(FLOW_ARGS) $(FLOW_DONT_USE) $(FLOW_SYNTH_DONT_USE)"; cat $(3)) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
 endef
 
@@ -53,6 +57,9 @@ define flow_level
 $(eval $(call flow_hash,$(1),synth,$(call flow_synth_inputs,$(1),$(2))))
 $(eval $(call flow_hash,$(1),floorplan,$(FLOW_FLOORPLAN_INPUTS) $(4)))
 $(eval $(call flow_hash,$(1),place,$(FLOW_PLACE_INPUTS)))
+$(eval $(call flow_hash,$(1),cts,$(FLOW_CTS_INPUTS)))
+$(eval $(call flow_hash,$(1),route,$(FLOW_ROUTE_INPUTS)))
+$(eval $(call flow_hash,$(1),final,$(FLOW_FINAL_INPUTS)))
 
 $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
 	$(call flow_orfs,$(1),synth) clean_synth
@@ -76,11 +83,34 @@ $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/gpl.done $(FLOW_REPO)/scripts/
 	$(FLOW_REPO)/scripts/flow/run_check.sh $(1) $(call flow_results,$(1))/3_place.odb $(FLOW_BUILD)/$(1)
 	touch $$@
 
-.PHONY: $(3)-synth $(3)-floorplan $(3)-gpl $(3)-place $(3)-clean
+$(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/place.done $(FLOW_BUILD)/$(1)/cts.hash
+	$(call flow_orfs,$(1)) clean_cts
+	$(call flow_orfs,$(1)) cts
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/cts.done $(FLOW_BUILD)/$(1)/route.hash
+	$(call flow_orfs,$(1)) clean_route
+	$(call flow_orfs,$(1)) grt
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
+	$(call flow_orfs,$(1)) route
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/final.hash
+	$(call flow_orfs,$(1)) clean_finish
+	$(call flow_orfs,$(1)) finish
+	touch $$@
+
+.PHONY: $(3)-synth $(3)-floorplan $(3)-gpl $(3)-place $(3)-cts $(3)-grt $(3)-route $(3)-final $(3)-clean
 $(3)-synth: $(FLOW_BUILD)/$(1)/synth.done
 $(3)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
 $(3)-gpl: $(FLOW_BUILD)/$(1)/gpl.done
 $(3)-place: $(FLOW_BUILD)/$(1)/place.done
+$(3)-cts: $(FLOW_BUILD)/$(1)/cts.done
+$(3)-grt: $(FLOW_BUILD)/$(1)/grt.done
+$(3)-route: $(FLOW_BUILD)/$(1)/route.done
+$(3)-final: $(FLOW_BUILD)/$(1)/final.done
 $(3)-clean:
 	rm -rf $(FLOW_BUILD)/$(1)
 endef
@@ -88,25 +118,30 @@ endef
 $(eval $(call flow_level,tm_qsched,qsched,qsched))
 $(eval $(call flow_level,tm_bufmgr,bufmgr,bufmgr))
 
-# Partition abstracts from the placed blocks, one corner a session
-FLOW_ABSTRACTS = $(FLOW_BUILD)/abstracts
+# Hand-off views of each routed partition. Each corner's timing model is
+# written in a session of its own, because with several corners loaded
+# the fast model takes the slow clock-to-output delays.
+FLOW_VIEWS = $(FLOW_BUILD)/handoff
 
-define flow_abstract
-$(FLOW_ABSTRACTS)/$(1).done: $(FLOW_BUILD)/$(1)/place.done
-	mkdir -p $(FLOW_ABSTRACTS)
-	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	cp $(call flow_results,$(1))/$(1).lef $(call flow_results,$(1))/$(1)_slow.lib \
-		$(call flow_results,$(1))/$(1)_fast.lib $(FLOW_ABSTRACTS)/
-	cp $(call flow_results,$(1))/3_place.odb $(FLOW_ABSTRACTS)/$(1).odb
+define flow_views
+$(FLOW_VIEWS)/$(1).done: $(FLOW_BUILD)/$(1)/final.done
+	mkdir -p $(FLOW_VIEWS)
+	$(call flow_orfs,$(1)) do-generate_abstract CORNERS=slow
+	$(call flow_orfs,$(1)) do-generate_abstract CORNERS=typical
+	$(call flow_orfs,$(1)) do-generate_abstract CORNERS=fast
+	cd $(call flow_results,$(1)) && cp $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(FLOW_VIEWS)/
+	cd $(call flow_results,$(1)) && cp 6_final.gds $(FLOW_VIEWS)/$(1).gds
+	cd $(call flow_results,$(1)) && cp 6_final.v $(FLOW_VIEWS)/$(1).v
+	cd $(call flow_results,$(1)) && cp 6_final.spef $(FLOW_VIEWS)/$(1).spef
+	cd $(call flow_results,$(1)) && cp 6_final.sdc $(FLOW_VIEWS)/$(1).sdc
 	touch $$@
 endef
 
-$(eval $(call flow_abstract,tm_qsched))
-$(eval $(call flow_abstract,tm_bufmgr))
+$(eval $(call flow_views,tm_qsched))
+$(eval $(call flow_views,tm_bufmgr))
 
 # Top level on the partition abstracts
-FLOW_TOP_INPUTS = $(FLOW_ABSTRACTS)/tm_qsched.done $(FLOW_ABSTRACTS)/tm_bufmgr.done
+FLOW_TOP_INPUTS = $(FLOW_VIEWS)/tm_qsched.done $(FLOW_VIEWS)/tm_bufmgr.done
 $(eval $(call flow_level,tm_slice,slice,slice))
 $(FLOW_BUILD)/tm_slice/synth.done: $(FLOW_TOP_INPUTS)
 
@@ -115,9 +150,10 @@ $(FLOW_BUILD)/tm_slice/synth.done: $(FLOW_TOP_INPUTS)
 cross-paths: $(FLOW_BUILD)/tm_slice/place.done
 	$(FLOW_REPO)/scripts/flow/cross_paths.sh $(FLOW_BUILD) | tee $(FLOW_BUILD)/cross_paths.txt
 
-.PHONY: flow-partitions flow-all
+.PHONY: flow-partitions flow-all flow-final
 flow-partitions: qsched-place bufmgr-place
 flow-all: slice-place cross-paths
+flow-final: $(FLOW_VIEWS)/tm_qsched.done $(FLOW_VIEWS)/tm_bufmgr.done slice-final
 
 # Top synthesis for the early sign-off in CI, with the partitions as
 # black boxes and none of their views

@@ -37,6 +37,10 @@ name = ["alloc_*"]
 input_pct = [0, 35]
 
 [[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 55]
+
+[[timing.port]]
 name = ["*"]
 input_pct = [0, 50]
 output_pct = [0, 75]

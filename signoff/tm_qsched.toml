@@ -41,6 +41,10 @@ name = ["grant_*"]
 input_pct = [0, 30]
 
 [[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 55]
+
+[[timing.port]]
 name = ["*"]
 input_pct = [0, 50]
 output_pct = [0, 75]

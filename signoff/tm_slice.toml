@@ -1,4 +1,4 @@
-include = "signoff/tm_slice.limits.toml"
+include = ["signoff/tm_slice.limits.toml", "signoff/tm_slice.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -40,15 +40,15 @@ output_pct = [0, 40]
 # hardened partitions, as built by the flow
 [[macro]]
 name = "tm_qsched"
-lef = "build/flow/abstracts/tm_qsched.lef"
+lef = "build/flow/handoff/tm_qsched.lef"
 gds = "build/flow/tm_qsched/results/asap7/tm_qsched/base/6_final.gds"
-lib = { slow = "build/flow/abstracts/tm_qsched_slow.lib", typical = "build/flow/abstracts/tm_qsched_typical.lib", fast = "build/flow/abstracts/tm_qsched_fast.lib" }
+lib = { slow = "build/flow/handoff/tm_qsched_slow.lib", typical = "build/flow/handoff/tm_qsched_typical.lib", fast = "build/flow/handoff/tm_qsched_fast.lib" }
 
 [[macro]]
 name = "tm_bufmgr"
-lef = "build/flow/abstracts/tm_bufmgr.lef"
+lef = "build/flow/handoff/tm_bufmgr.lef"
 gds = "build/flow/tm_bufmgr/results/asap7/tm_bufmgr/base/6_final.gds"
-lib = { slow = "build/flow/abstracts/tm_bufmgr_slow.lib", typical = "build/flow/abstracts/tm_bufmgr_typical.lib", fast = "build/flow/abstracts/tm_bufmgr_fast.lib" }
+lib = { slow = "build/flow/handoff/tm_bufmgr_slow.lib", typical = "build/flow/handoff/tm_bufmgr_typical.lib", fast = "build/flow/handoff/tm_bufmgr_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

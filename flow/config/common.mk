@@ -19,6 +19,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Typical corner, for the partitions' hand-off timing models only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Constraints: the level's SDC, read again after the clock tree
@@ -55,3 +58,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER ?= M6
 export SKIP_REPORT_METRICS ?= 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(REPO)/flow/hooks/pre_final_report.tcl

@@ -1,4 +1,4 @@
-# Slice top on the partition abstracts
+# Slice top on the routed partitions' views
 
 export DESIGN_NAME = tm_slice
 export DESIGN_NICKNAME = tm_slice
@@ -7,7 +7,7 @@ include $(REPO)/flow/config/common.mk
 # The partitions stand as black boxes from their own placed runs. Their
 # RTL stays out: slang elaborates a black-boxed module's body all the
 # same, and the abstract's Liberty gives the ports.
-export ABSTRACTS ?= $(REPO)/build/flow/abstracts
+export ABSTRACTS ?= $(REPO)/build/flow/handoff
 export SYNTH_BLACKBOXES = tm_qsched tm_bufmgr
 export LEVEL_RTL ?= $(sort $(wildcard $(REPO)/rtl/slice/*.sv))
 export VERILOG_FILES = $(REPO)/rtl/tm_pkg.sv $(sort $(wildcard $(REPO)/rtl/common/*.sv)) $(LEVEL_RTL)
@@ -16,7 +16,9 @@ export SDC_FILE = $(REPO)/constraints/tm_slice/tm_slice.sdc
 export MACRO_LIBS = $(ABSTRACTS)/tm_qsched_slow.lib $(ABSTRACTS)/tm_bufmgr_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ABSTRACTS)/tm_qsched_slow.lib $(ABSTRACTS)/tm_bufmgr_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACTS)/tm_qsched_fast.lib $(ABSTRACTS)/tm_bufmgr_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ABSTRACTS)/tm_qsched_typical.lib $(ABSTRACTS)/tm_bufmgr_typical.lib
 export ADDITIONAL_LEFS = $(ABSTRACTS)/tm_qsched.lef $(ABSTRACTS)/tm_bufmgr.lef
+export ADDITIONAL_GDS = $(ABSTRACTS)/tm_qsched.gds $(ABSTRACTS)/tm_bufmgr.gds
 
 # Band of 41.04 um, partition row of 133.92 um, test strip of 10.26 um.
 # The row is 426.8 um wide with channels of 10.368 um.

@@ -30,6 +30,11 @@ foreach entry $::macro_clock_pins {
     [$inst findITerm $pin] connect $leaf_net
 }
 
+# Keep the clock gates and the clock mux out of timing repair
+foreach name $::clock_cells_kept {
+    [$block findInst $name] setDoNotTouch 1
+}
+
 # Port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)

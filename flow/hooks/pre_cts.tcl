@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 # them back on the register tree.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -18,3 +18,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins held off the tree"
+
+# Release the clock gates and the clock mux, which the tree must reach
+set ::clock_cells_kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && ![string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend ::clock_cells_kept [$inst getName]
+    }
+}
+puts "cts: [llength $::clock_cells_kept] clock cells released for the tree"

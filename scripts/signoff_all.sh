@@ -1,0 +1,88 @@
+#!/bin/bash
+# Every level to GDS, then the sign-off command and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${SIGNOFF_CORES:-8}
+failed=()
+started=$(date +%s)
+mkdir -p build/logs
+
+step() {
+  echo
+  echo "signoff_all: $* ($(( $(date +%s) - started )) s)"
+}
+
+record() {
+  if [ "$2" -ne 0 ]; then
+    failed+=("$1")
+    echo "signoff_all: $1 FAILED"
+  else
+    echo "signoff_all: $1 passed"
+  fi
+}
+
+# Build every level and the partitions' hand-off views
+step "flow: every level to GDS"
+make --no-print-directory flow-final FLOW_CORES=$cores > build/logs/flow_final.log 2>&1
+status=$?
+tail -3 build/logs/flow_final.log
+record flow $status
+if [ $status -ne 0 ]; then
+  echo "signoff_all: the flow failed, so no level can be judged"
+  echo "signoff_all: 0 passed, ${#failed[@]} failed: ${failed[*]}"
+  exit 1
+fi
+
+# Sign-off of each level, partitions first
+for level in tm_qsched tm_bufmgr tm_slice; do
+  step "signoff run: $level"
+  signoff run signoff/$level.toml -j $cores --record > build/logs/signoff_$level.log 2>&1
+  status=$?
+  tail -1 build/logs/signoff_$level.log
+  record signoff_$level $status
+done
+
+# Checks of the targets that the sign-off command does not measure
+for level in tm_qsched tm_bufmgr tm_slice; do
+  step "floorplan and scan targets: $level"
+  results=build/flow/$level/results/asap7/$level/base
+  case $level in
+    tm_slice) layer=M7 ;;
+    *) layer=M6 ;;
+  esac
+  CHECK_LEVEL=$level CHECK_DESIGN=$results/6_final.odb MAX_ROUTING_LAYER=$layer \
+    openroad -exit -no_init -threads 4 scripts/flow/check_floorplan.tcl > build/logs/check_floorplan_$level.log 2>&1
+  status=$?
+  grep '^check_floorplan:' build/logs/check_floorplan_$level.log
+  record check_floorplan_$level $status
+done
+
+step "scan shift and capture simulation"
+scripts/scan/scan_sim.sh all > build/logs/scan_sim.log 2>&1
+record scan_sim $?
+grep '^scan_sim:' build/logs/scan_sim.log | tail -5
+
+step "four-state simulation"
+scripts/xsim/xsim.sh > build/logs/xsim.log 2>&1
+record xsim $?
+tail -1 build/logs/xsim.log
+
+step "flat timing across the levels"
+scripts/flow/flat_timing.sh build/flow > build/logs/flat_timing.log 2>&1
+record flat_timing $?
+grep '^flat_timing:' build/logs/flat_timing.log | tail -12
+
+step "clock trees"
+scripts/flow/clock_report.sh build/flow > build/logs/clock_report.log 2>&1
+record clock_report $?
+grep '^clock_report:' build/logs/clock_report.log | tail -12
+
+step "SLVT share, utilization and the shared drop budget"
+scripts/flow/check_targets.sh build/flow build/signoff > build/logs/check_targets.log 2>&1
+record check_targets $?
+grep '^check_targets:' build/logs/check_targets.log
+
+step "done"
+echo "signoff_all: ${#failed[@]} failed: ${failed[*]:-none}"
+[ ${#failed[@]} -eq 0 ]
