@@ -1614,24 +1614,30 @@ module tm_slice_tb;
     finish_run();
   endtask
 
-  // Ports 1 and 2 serve queues 16 to 23 and queue 10 with one grant in
-  // flight at a time, so that every backlogged queue is eligible at each
-  // grant. Queue 18 runs empty and is refilled eight cycles after its last
-  // cell left, when the virtual time is the start tag of that cell.
+  // Every port serves nine queues with one grant in flight at a time, so
+  // that every backlogged queue is eligible at each grant: queues 24 to 31
+  // and 33 on port 0, 16 to 23 and 10 on ports 1 and 2, and 8 to 15 and 2
+  // on port 3. The fourth queue of each list runs empty and is refilled
+  // eight cycles after its last cell left, when the virtual time is the
+  // start tag of that cell.
   task automatic order_in_group();
-    int shifts[2][9];
-    int queues[9];
+    int shifts[PORTS][9];
+    int queues[PORTS][9];
+    int refill_queue[PORTS];
     int refills[PORTS];
     longint empty_since[PORTS];
     bit done;
     int slot;
     drain(6000);
-    queues = '{10, 16, 17, 18, 19, 20, 21, 22, 23};
-    shifts = '{'{2, 2, 0, 1, 3, 0, 5, 1, 6}, '{0, 1, 3, 0, 0, 2, 4, 6, 1}};
-    for (int port = 1; port <= 2; port++) begin
+    queues = '{'{33, 24, 25, 26, 27, 28, 29, 30, 31}, '{10, 16, 17, 18, 19, 20, 21, 22, 23},
+               '{10, 16, 17, 18, 19, 20, 21, 22, 23}, '{2, 8, 9, 10, 11, 12, 13, 14, 15}};
+    shifts = '{'{1, 0, 3, 2, 5, 1, 0, 4, 2}, '{2, 2, 0, 1, 3, 0, 5, 1, 6},
+               '{0, 1, 3, 0, 0, 2, 4, 6, 1}, '{3, 0, 2, 1, 4, 0, 6, 2, 1}};
+    for (int port = 0; port < PORTS; port++) begin
+      refill_queue[port] = queues[port][3];
       if (reference.port_backlog(port) != 0) fail($sformatf("order: port %0d not empty at the start", port));
       block_port(port);
-      foreach (queues[index]) write_register(scheduler(port), queue_address(3, queues[index]), shifts[port - 1][index]);
+      for (int index = 0; index < 9; index++) write_register(scheduler(port), queue_address(3, queues[port][index]), shifts[port][index]);
       for (int queue = 0; queue < QUEUES_PER_PORT; queue++) order_cells[port * QUEUE_STRIDE + queue] = 0;
       order_time[port] = 0;
       order_grants[port] = 0;
@@ -1643,28 +1649,30 @@ module tm_slice_tb;
 
     // fill the queues while the ports are blocked
     alloc_enable = 1'b1;
-    for (int port = 1; port <= 2; port++) begin
-      foreach (queues[index]) begin
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 9; index++) begin
+        int queue;
         int cells;
-        cells = (queues[index] == 18) ? 2 : 3 + (queues[index] + port) % 4;
-        for (int number = 0; number < cells; number++) send_packet(port, queues[index], 1, (number % 2 == 0) ? 127 : random_range(0, 255), 0);
+        queue = queues[port][index];
+        cells = (queue == refill_queue[port]) ? 2 : 3 + (queue + port) % 4;
+        for (int number = 0; number < cells; number++) send_packet(port, queue, 1, (number % 2 == 0) ? 127 : random_range(0, 255), 0);
       end
     end
     wait_directed(1000);
     wait_cycles(40);
-    for (int port = 1; port <= 2; port++) write_register(TARGET_TOP, 16'(16'h0010 + port), 1);
+    for (int port = 0; port < PORTS; port++) write_register(TARGET_TOP, 16'(16'h0010 + port), 1);
 
-    // serve, refilling queue 18 six times on each port
+    // serve, refilling one queue six times on each port
     for (int waited = 0; waited < 12000; waited++) begin
       wait_cycles(1);
       done = 1'b1;
-      for (int port = 1; port <= 2; port++) begin
-        slot = port * QUEUE_STRIDE + 18;
+      for (int port = 0; port < PORTS; port++) begin
+        slot = port * QUEUE_STRIDE + refill_queue[port];
         if (order_cells[slot] == 0 && refills[port] < 6 && directed.size() == 0 && !enq_valid) begin
           if (empty_since[port] < 0) begin
             empty_since[port] = cycle;
           end else if (cycle - empty_since[port] >= 8) begin
-            send_packet(port, 18, 1 + refills[port] % 3, (refills[port] % 2 == 0) ? 127 : random_range(0, 255), 0);
+            send_packet(port, refill_queue[port], 1 + refills[port] % 3, (refills[port] % 2 == 0) ? 127 : random_range(0, 255), 0);
             refills[port]++;
             empty_since[port] = -1;
           end
@@ -1673,8 +1681,8 @@ module tm_slice_tb;
       end
       if (done) break;
     end
-    for (int port = 1; port <= 2; port++) begin
-      $display("bench: port %0d granted %0d cells in finish-tag order, queue 18 refilled %0d times", port, order_grants[port], refills[port]);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("bench: port %0d granted %0d cells in finish-tag order, queue %0d refilled %0d times", port, order_grants[port], refill_queue[port], refills[port]);
       if (reference.port_backlog(port) > 0 || refills[port] < 6) fail($sformatf("order: port %0d did not finish its cells", port));
       order_watch[port] = 1'b0;
       mac_delay[port] = 1;
@@ -1979,7 +1987,10 @@ module tm_slice_tb;
     int half;
     int first;
     int quiet;
+    int stops;
+    int stop_queues[PORTS][5];
     logic [31:0] value;
+    stop_queues = '{'{9, 3, 20, 30, 35}, '{6, 15, 17, 28, 38}, '{1, 11, 22, 24, 33}, '{4, 13, 19, 31, 36}};
     reset_slice(16);
     block_port(0);
 
@@ -2002,58 +2013,14 @@ module tm_slice_tb;
     check_register(TARGET_BUFMGR, 16'h0010);
     check_register(TARGET_BUFMGR, 16'h0011);
 
-    // double error in the cell of the first cell of a three-cell packet
-    drain(4000);
-    block_port(0);
-    directed_log.delete();
-    send_packet(0, 9, 1, 63, 0);
-    directed[0].eop = 1'b0;
-    directed[0].cells = 3;
-    wait_directed(200);
-    first = directed_log[0];
-    link_location(first, bank, macro, address, half);
-    set_flip($sformatf("g_bank[%0d]", bank), $sformatf("g_link[%0d]", macro), address, (64'd1 << (32 * half + 3)) | (64'd1 << (32 * half + 9)));
-    begin
-      cell_t entry;
-      entry = '{default: 0};
-      entry.port = 0;
-      entry.queue = 9;
-      entry.bytes = 255;
-      entry.cells = 3;
-      entry.pointer = -1;
-      entry.delay = 4;
-      directed.push_back(entry);
-      entry.eop = 1'b1;
-      entry.bytes = 17;
-      entry.delay = 0;
-      directed.push_back(entry);
+    // double errors that stop one queue in each group of eight on every port
+    stops = 0;
+    for (int group = 0; group < 5; group++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        stops++;
+        stop_on_link_error(port, stop_queues[port][group], stop_queues[port][group] + 1, stops);
+      end
     end
-    send_packet(0, 9, 1, 40, 2);
-    send_packet(0, 10, 1, 50, 2);
-    send_packet(0, 10, 2, 60, 2);
-    wait_directed(300);
-    wait_cycles(60);
-    if (tm_macro_fault_pkg::flip_enable) fail($sformatf("secded: no write reached the link word of pointer 0x%03x", first));
-    clear_faults();
-    reference.expect_uncorrectable(first);
-    reference.link_uncorrectable_low = 1;
-    reference.link_uncorrectable_high = 1;
-    unblock_port(0);
-    wait_cycles(200);
-    if (!reference.stopped[9]) fail("secded: queue 9 of port 0 did not stop on its uncorrectable link entry");
-    check_register(scheduler(0), queue_address(9, 9));
-    check_register(TARGET_BUFMGR, 16'h0011);
-
-    // later packets of the stopped queue are dropped, other queues flow
-    send_packet(0, 9, 2, 10, 0);
-    send_packet(0, 10, 3, 20, 0);
-    send_packet(0, 9, 1, 30, 0);
-    send_packet(0, 10, 1, 30, 0);
-    wait_directed(300);
-    wait_cycles(100);
-    check_register(scheduler(0), queue_address(1, 9));
-    check_register(scheduler(0), queue_address(0, 10));
-    check_register(TARGET_BUFMGR, 16'h0000);
     drain(4000);
     check_quiet();
 
@@ -2080,6 +2047,68 @@ module tm_slice_tb;
     traffic_enable = 1'b1;
     for (int waited = 0; waited < 12000 && pool.size() > 4; waited++) wait_cycles(1);
     finish_run();
+  endtask
+
+  // Double error in the link entry of the first cell of a three-cell
+  // packet: the queue stops, the packet ends with an abort, and later
+  // packets of the queue are dropped while another queue flows.
+  task automatic stop_on_link_error(int port, int queue, int other, int stops);
+    int bank;
+    int macro;
+    int address;
+    int half;
+    int first;
+    drain(4000);
+    block_port(port);
+    directed_log.delete();
+    send_packet(port, queue, 1, 63, 0);
+    directed[0].eop = 1'b0;
+    directed[0].cells = 3;
+    wait_directed(200);
+    first = directed_log[0];
+    link_location(first, bank, macro, address, half);
+    set_flip($sformatf("g_bank[%0d]", bank), $sformatf("g_link[%0d]", macro), address, (64'd1 << (32 * half + 3)) | (64'd1 << (32 * half + 9)));
+    begin
+      cell_t entry;
+      entry = '{default: 0};
+      entry.port = port;
+      entry.queue = queue;
+      entry.bytes = 255;
+      entry.cells = 3;
+      entry.pointer = -1;
+      entry.delay = 4;
+      directed.push_back(entry);
+      entry.eop = 1'b1;
+      entry.bytes = 17;
+      entry.delay = 0;
+      directed.push_back(entry);
+    end
+    send_packet(port, queue, 1, 40, 2);
+    send_packet(port, other, 1, 50, 2);
+    send_packet(port, other, 2, 60, 2);
+    wait_directed(300);
+    wait_cycles(60);
+    if (tm_macro_fault_pkg::flip_enable) fail($sformatf("secded: no write reached the link word of pointer 0x%03x", first));
+    clear_faults();
+    reference.expect_uncorrectable(first);
+    reference.link_uncorrectable_low = stops;
+    reference.link_uncorrectable_high = stops;
+    unblock_port(port);
+    wait_cycles(200);
+    if (!reference.stopped[port * QUEUE_STRIDE + queue]) fail($sformatf("secded: queue %0d of port %0d did not stop on its uncorrectable link entry", queue, port));
+    check_register(scheduler(port), queue_address(9, queue));
+    check_register(TARGET_BUFMGR, 16'h0011);
+
+    // later packets of the stopped queue are dropped, other queues flow
+    send_packet(port, queue, 2, 10, 0);
+    send_packet(port, other, 3, 20, 0);
+    send_packet(port, queue, 1, 30, 0);
+    send_packet(port, other, 1, 30, 0);
+    wait_directed(300);
+    wait_cycles(100);
+    check_register(scheduler(port), queue_address(1, queue));
+    check_register(scheduler(port), queue_address(0, other));
+    check_register(TARGET_BUFMGR, 16'h0000);
   endtask
 
   task automatic test_resets();
