@@ -6,7 +6,8 @@ source $constraint_root/flow/budgets.tcl
 set constraint_period_func 1066.667
 set constraint_period_test 10000.0
 
-# Mode from SIGNOFF_MODE, func by default.
+# Mode from SIGNOFF_MODE, func by default. The flow runs in mode flow,
+# which is func with the test controls left free.
 proc constraint_mode {} {
     if {[info exists ::SIGNOFF_MODE]} {
         set mode $::SIGNOFF_MODE
@@ -15,7 +16,7 @@ proc constraint_mode {} {
     } else {
         set mode func
     }
-    if {$mode ni {func shift capture mbist}} {
+    if {$mode ni {func shift capture mbist flow}} {
         error "SDC: unknown mode $mode"
     }
     return $mode

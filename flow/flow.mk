@@ -3,7 +3,7 @@
 FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_REPO)/build/flow
 FLOW_CORES ?= 6
-FLOW_MODE ?= func
+FLOW_MODE ?= flow
 
 # DFFHQx4 has no scan twin, so the flops must map to DFFHQN. The platform
 # sets DONT_USE_CELLS with a plain assignment, so it goes on the command line.
@@ -59,6 +59,7 @@ $(eval $(call flow_hash,$(1),floorplan,$(FLOW_FLOORPLAN_INPUTS) $(4)))
 $(eval $(call flow_hash,$(1),place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,$(1),cts,$(FLOW_CTS_INPUTS)))
 $(eval $(call flow_hash,$(1),route,$(FLOW_ROUTE_INPUTS)))
+$(eval $(call flow_hash,$(1),eco,$(FLOW_REPO)/flow/eco/timing_eco.tcl))
 $(eval $(call flow_hash,$(1),final,$(FLOW_FINAL_INPUTS)))
 
 $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
@@ -97,12 +98,18 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 	$(call flow_orfs,$(1)) route
 	touch $$@
 
-$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/final.hash
+# Timing ECO on the routed database: repair, legalize, route the changed
+# nets. It writes 5_route.odb, which the final stage reads.
+$(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.hash
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/flow/eco/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/eco.done $(FLOW_BUILD)/$(1)/final.hash
 	$(call flow_orfs,$(1)) clean_finish
 	$(call flow_orfs,$(1)) finish
 	touch $$@
 
-.PHONY: $(3)-synth $(3)-floorplan $(3)-gpl $(3)-place $(3)-cts $(3)-grt $(3)-route $(3)-final $(3)-clean
+.PHONY: $(3)-synth $(3)-floorplan $(3)-gpl $(3)-place $(3)-cts $(3)-grt $(3)-route $(3)-eco $(3)-final $(3)-clean
 $(3)-synth: $(FLOW_BUILD)/$(1)/synth.done
 $(3)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
 $(3)-gpl: $(FLOW_BUILD)/$(1)/gpl.done
@@ -110,6 +117,7 @@ $(3)-place: $(FLOW_BUILD)/$(1)/place.done
 $(3)-cts: $(FLOW_BUILD)/$(1)/cts.done
 $(3)-grt: $(FLOW_BUILD)/$(1)/grt.done
 $(3)-route: $(FLOW_BUILD)/$(1)/route.done
+$(3)-eco: $(FLOW_BUILD)/$(1)/eco.done
 $(3)-final: $(FLOW_BUILD)/$(1)/final.done
 $(3)-clean:
 	rm -rf $(FLOW_BUILD)/$(1)

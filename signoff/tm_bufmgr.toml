@@ -56,3 +56,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["bus_write_data"]
+reason = "the configuration request bus has the same ports at every partition; the buffer manager's registers are read-only counters and status, so no write data is used"

@@ -11,7 +11,7 @@ source $constraint_root/constraints/common.tcl
 set mode [constraint_mode]
 
 # Clock
-if {$mode in {func mbist}} {
+if {$mode in {func mbist flow}} {
     set period $constraint_period_func
 } else {
     set period $constraint_period_test
@@ -25,6 +25,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # it (scan_en changes only between shift and capture, with the clock
 # slow), so each mode holds them constant.
 switch $mode {
+    flow {
+        # The flow times the test controls as data, so that their nets
+        # are buffered and the scan paths of every mode get hold repair.
+        # Sign-off holds them by case analysis in each mode.
+    }
     func {
         set_case_analysis 0 [ports_of test_mode]
         set_case_analysis 0 [ports_of scan_en]
@@ -59,6 +64,10 @@ set_load 6.0 [all_outputs]
 
 # Port budgets
 partition_port_budgets tm_bufmgr clk $period
+# The test controls are static, so in the flow they arrive with the clock
+if {$mode eq "flow"} {
+    set_input_delay {*}[at_mean_arrival clk] 0.0 [ports_of {test_mode scan_en}]
+}
 
 # Derates
 ocv_derates

@@ -12,7 +12,7 @@ set mode [constraint_mode]
 
 # Clocks
 # The root mux selects scan_clk by test_mode, so each mode has one clock.
-if {$mode in {func mbist}} {
+if {$mode in {func mbist flow}} {
     set clock clk
     set period $constraint_period_func
 } else {
@@ -33,6 +33,12 @@ set_clock_uncertainty -hold 8 [get_clocks $clock]
 # The clock that a mode does not use is held low at its pin, as the
 # tester and the clock source do.
 switch $mode {
+    flow {
+        # The flow times the test controls as data, so that their nets
+        # are buffered and the scan paths of every mode get hold repair.
+        # Sign-off holds them by case analysis in each mode.
+        set_case_analysis 0 [ports_of scan_clk]
+    }
     func - mbist {
         set_case_analysis 0 [ports_of test_mode]
         set_case_analysis 0 [ports_of scan_en]
@@ -56,7 +62,11 @@ set_load 6.0 [all_outputs]
 
 # Port budgets
 set outside [at_mean_arrival $clock]
-if {$mode in {func mbist}} {
+# The test controls are static, so in the flow they arrive with the clock
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside 0.0 [ports_of {test_mode scan_en}]
+}
+if {$mode in {func mbist flow}} {
     # South-edge streams, reset and test status
     set streams [ports_of {alloc_* enq_* deq_* cfg_in_* cfg_out_* rst_n test_bist_*}]
     set_input_delay {*}$outside -max [expr {$budget_top_streams * $period}] [all_inputs_of $streams]

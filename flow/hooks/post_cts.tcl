@@ -2,21 +2,53 @@
 
 set block [ord::get_db_block]
 
-# Hang each macro clock pin on the leaf net of the nearest register
-# that is not behind a clock gate
+# Whether a clock net reaches the clock port through buffers alone, so
+# that no clock gate stands between the port and its sinks.
+proc clock_net_ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Leaf nets of the register tree that no clock gate drives
+set ungated_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set name [$clock_net getName]
+    if {![dict exists $ungated_leaves $name]} {
+        dict set ungated_leaves $name [clock_net_ungated $clock_net]
+    }
+}
+
+# Hang each macro clock pin on the ungated leaf net of the nearest
+# register. A leaf behind the read-data clock gate would stop the macro
+# clock with the gate.
 foreach entry $::macro_clock_pins {
     lassign $entry name pin net_name
     set inst [$block findInst $name]
     set best ""
     set best_distance 1e30
     lassign [$inst getLocation] mx my
-    set root [$block findNet $net_name]
-    set leaf_net $root
     foreach other [$block getInsts] {
         if {![string match SDFH* [[$other getMaster] getName]]} continue
         set clock_net [[$other findITerm CLK] getNet]
-        set driver [$clock_net getFirstOutput]
-        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        if {![dict get $ungated_leaves [$clock_net getName]]} continue
         lassign [$other getLocation] x y
         set distance [expr {abs($x - $mx) + abs($y - $my)}]
         if {$distance < $best_distance} {
@@ -24,10 +56,12 @@ foreach entry $::macro_clock_pins {
             set best $other
         }
     }
-    if {$best ne ""} {
-        set leaf_net [[$best findITerm CLK] getNet]
+    if {$best eq ""} {
+        error "cts: no ungated register clock for $name/$pin"
     }
+    set leaf_net [[$best findITerm CLK] getNet]
     [$inst findITerm $pin] connect $leaf_net
+    puts "cts: $name/$pin on [$leaf_net getName]"
 }
 
 # Keep the clock gates and the clock mux out of timing repair
