@@ -2,6 +2,18 @@
 
 set block [ord::get_db_block]
 
+source $::env(REPO)/scripts/flow/flow_checks.tcl
+
+# Macro clock pins held off the tree, by instance
+proc macro_clock_pins_by_inst {entries} {
+    set found [dict create]
+    foreach entry $entries {
+        lassign $entry name pin
+        dict lappend found $name $pin
+    }
+    return $found
+}
+
 # Whether a clock net reaches the clock port through buffers alone, so
 # that no clock gate stands between the port and its sinks.
 proc clock_net_ungated {net} {
@@ -36,11 +48,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Hang each macro clock pin on the ungated leaf net of the nearest
-# register. A leaf behind the read-data clock gate would stop the macro
-# clock with the gate.
-foreach entry $::macro_clock_pins {
-    lassign $entry name pin net_name
+# Give each register file a clock buffer of its own, driven like the
+# leaf buffer of its nearest ungated register. The two clock pins load
+# 50 fF, several times a leaf net's flops, so they would slow that leaf.
+# A leaf behind the read-data clock gate would stop the macro clock with
+# the gate.
+set macro_buffers 0
+foreach {name pins} [macro_clock_pins_by_inst $::macro_clock_pins] {
     set inst [$block findInst $name]
     set best ""
     set best_distance 1e30
@@ -57,12 +71,25 @@ foreach entry $::macro_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "cts: no ungated register clock for $name/$pin"
+        error "cts: no ungated register clock for $name"
     }
     set leaf_net [[$best findITerm CLK] getNet]
-    [$inst findITerm $pin] connect $leaf_net
-    puts "cts: $name/$pin on [$leaf_net getName]"
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_macro_$macro_buffers"]
+    set net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    set box [[$inst findITerm [lindex $pins 0]] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $name clocked by [$buffer getName] beside [$leaf_driver getName]"
+    incr macro_buffers
 }
+connect_supplies
 
 # Keep the clock gates and the clock mux out of timing repair
 foreach name $::clock_cells_kept {

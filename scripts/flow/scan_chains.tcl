@@ -30,25 +30,47 @@ proc clock_stopped_in_func {inst} {
     return [from_port [[$gate findITerm ENA] getNet] test_mode]
 }
 
+# Clock class of a scan flop: free (clocked in every mode), gated (behind
+# a read-data clock gate, stopped in capture) or observe (clocked only in
+# test mode, stopped in func and mbist).
+proc scan_clock_class {inst} {
+    if {[clock_stopped_in_func $inst]} {
+        return observe
+    }
+    set gate [source_inst [[$inst findITerm CLK] getNet]]
+    if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+        return gated
+    }
+    return free
+}
+
 # Order the scan flops by placement, in rows of ROW um snaking east and
 # west, and share them over the scan_in/scan_out pairs of the block. A
 # chain may hold at most LIMIT flops.
+#
+# A flop's scan input is timed in every mode in which the flop is
+# clocked, so the flop before it must be clocked in each of those modes
+# too. Each chain therefore starts with free flops and ends with flops of
+# one stopped class only: the observe flops end the last chain, and the
+# gated read-data registers end the chains before it.
 proc scan_stitch_chains {{limit 400} {row 10.0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    set flops {}
+    set classes {free {} gated {} observe {}}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
         set band [expr {int($y / ($row * $dbu))}]
         set key [expr {$band % 2 ? -$x : $x}]
-        lappend flops [list $band $key $inst]
+        dict lappend classes [scan_clock_class $inst] [list $band $key $inst]
     }
     # lsort is a stable merge sort, so the second pass keeps the order
     # within each row.
-    set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 $flops]
+    dict for {class items} $classes {
+        set items [lsort -integer -index 1 $items]
+        dict set classes $class [lsort -integer -index 0 $items]
+    }
 
     set inputs {}
     foreach bterm [$block getBTerms] {
@@ -61,7 +83,11 @@ proc scan_stitch_chains {{limit 400} {row 10.0}} {
     }
     set inputs [lsort -integer -index 0 $inputs]
     set chains [llength $inputs]
-    set count [llength $flops]
+    set free [dict get $classes free]
+    set gated [dict get $classes gated]
+    set observe [dict get $classes observe]
+    set count [expr {[llength $free] + [llength $gated] + [llength $observe]}]
+    puts "scan: [llength $free] free, [llength $gated] gated and [llength $observe] observe flops"
     if {!$chains} {
         error "scan: [$block getName] has no scan_in ports"
     }
@@ -70,27 +96,35 @@ proc scan_stitch_chains {{limit 400} {row 10.0}} {
         error "scan: $count flops in $chains chains need $length a chain, over the limit of $limit"
     }
 
+    # Tails of stopped flops, from the last chain back
+    set tails [lrepeat $chains {}]
+    set last [expr {$chains - 1}]
+    if {[llength $observe] > $length} {
+        error "scan: [llength $observe] observe flops do not fit the tail of one chain of $length"
+    }
+    lset tails $last $observe
+    set chain [expr {[llength $observe] ? $last - 1 : $last}]
     set position 0
-    foreach entry $inputs {
+    while {$position < [llength $gated]} {
+        if {$chain < 0} {
+            error "scan: [llength $gated] gated flops do not fit the chain tails"
+        }
+        set room [expr {$length - [llength [lindex $tails $chain]]}]
+        lset tails $chain [concat [lindex $tails $chain] [lrange $gated $position [expr {$position + $room - 1}]]]
+        incr position $room
+        incr chain -1
+    }
+
+    # Free flops fill the heads in placement order
+    set position 0
+    foreach entry $inputs tail $tails {
         lassign $entry index scan_in scan_out
         if {$scan_out eq "NULL"} {
             error "scan: scan_in\[$index\] has no scan_out"
         }
-        set chain [lrange $flops $position [expr {$position + $length - 1}]]
-        incr position $length
-
-        # A chain must not end on an observe flop: its clock is stopped in
-        # func, so the scan_out port would have no arrival there and the
-        # partition's timing model no arc to it.
-        set last [expr {[llength $chain] - 1}]
-        for {set k $last} {$k >= 0} {incr k -1} {
-            if {![clock_stopped_in_func [lindex $chain $k 2]]} break
-        }
-        if {$k >= 0 && $k < $last} {
-            set keep [lindex $chain $k]
-            set chain [lreplace $chain $k $k]
-            lappend chain $keep
-        }
+        set room [expr {$length - [llength $tail]}]
+        set chain [concat [lrange $free $position [expr {$position + $room - 1}]] $tail]
+        incr position $room
         set previous [$scan_in getNet]
         foreach item $chain {
             set si [[lindex $item 2] findITerm SI]
