@@ -61,3 +61,8 @@ reason = "scan flops are swapped in before placement and stitched after it; the 
 what = "unread_input"
 names = ["bus_write_data"]
 reason = "the configuration request bus has the same ports at every partition; the buffer manager's registers are read-only counters and status, so no write data is used"
+
+# The partition's bench is the slice's, which also holds the schedulers' register files
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/tm_macro_fault_pkg.sv", "tb/macros/tm_regfile_model.sv", "tb/macros/fakeregfile_64x64.sv"]

@@ -55,6 +55,11 @@ load_ff = 6.0
 name = "fakeregfile_64x64"
 model = ["tb/macros/tm_macro_fault_pkg.sv", "tb/macros/tm_regfile_model.sv", "tb/macros/fakeregfile_64x64.sv"]
 
+# The partition's bench is the slice's, which also holds the buffer manager's register files
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/tm_macro_fault_pkg.sv", "tb/macros/tm_regfile_model.sv", "tb/macros/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
