@@ -1,18 +1,19 @@
 # Protect clock cells and scan-only flops
 
-# Keep the clock gates and the root clock mux as the RTL built them.
-set clock_cells {}
+# Keep the clock gates and the root clock mux as the RTL built them
+# through synthesis clean-up.
+set ::clock_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] ||
         ([regexp {^(INV|AO22)} $master] && [regexp {u_(select_inv|mux)$} [$inst getName]])} {
-        lappend clock_cells [$inst getName]
+        lappend ::clock_cells [$inst getName]
     }
 }
-foreach name $clock_cells {
+foreach name $::clock_cells {
     set_dont_touch [get_cells $name]
 }
-puts "floorplan: [llength $clock_cells] clock gates and clock mux cells kept"
+puts "floorplan: [llength $::clock_cells] clock gates and clock mux cells kept"
 
 # The observe flops load nothing until the scan chains are stitched
 # (at most an inverter that loads nothing), so hold them through
