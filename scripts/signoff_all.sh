@@ -34,6 +34,13 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 
+# Bump feed points from the routed top's M9 straps
+step "bump feed points of the slice"
+BUMP_DESIGN=build/flow/tm_slice/results/asap7/tm_slice/base/6_final.odb BUMP_OUTPUT=signoff/tm_slice.bumps.toml \
+  openroad -exit -no_init scripts/flow/bump_sources.tcl > build/logs/bump_sources.log 2>&1
+record bump_sources $?
+grep '^bump_sources:' build/logs/bump_sources.log
+
 # Sign-off of each level, partitions first
 for level in tm_qsched tm_bufmgr tm_slice; do
   step "signoff run: $level"
