@@ -42,14 +42,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the extracted parasitics; new wires are estimated
+# Repair on the extracted parasitics, with the routed nets' guides
+# rebuilt so that the resizer can estimate the nets it changes.
 remove_fillers
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_timing_helper -setup
-repair_timing_helper -hold
+
+# Setup by sizing and threshold swaps only: on the routed database the
+# resizer's new buffer trees need global routes that it cannot rebuild
+# (RSZ-0074).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only the new and resized cells
 set locked {}
@@ -87,7 +94,13 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $changed] nets unrouted, [expr {[llength [$block getInsts]] - [dict size $before]}] instances added"
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+puts "eco: [dict size $changed] nets unrouted, $added instances added"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
