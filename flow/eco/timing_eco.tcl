@@ -39,80 +39,69 @@ if {![eco_report before]} {
 # Note every instance as routed, to find what the repair changes
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [[$inst getMaster] getWidth]]
 }
 
-# Repair on the extracted parasitics, with the routed nets' guides
-# rebuilt so that the resizer can estimate the nets it changes.
-remove_fillers
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-global_route -start_incremental
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
+# Repair setup by swapping the cells of each failing path to their SLVT
+# twins, which have the same layout but for the implant, so that no wire
+# moves. repair_timing crashed on this database (signal 11), and its
+# moves that change placement needed the changed nets routed again; the
+# router, given fresh guides beside the old wires, reported 836,161
+# violations and went on rerouting the whole block. Hold is repaired
+# before routing, with a 15 ps margin.
+proc slvt_twin {inst} {
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} twin]} {
+        return NULL
+    }
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master eq "NULL" || [$twin_master getWidth] != [$master getWidth]} {
+        return NULL
+    }
+    return $twin_master
 }
 
-# Setup by sizing and threshold swaps only: on the routed database the
-# resizer's new buffer trees need global routes that it cannot rebuild
-# (RSZ-0074).
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set swapped 0
+for {set round 0} {$round < 100} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0]
+    if {![llength $ends]} break
+    set round_swaps 0
+    foreach path_end $ends {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            set slash [string last / $name]
+            if {$slash < 0} continue
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set twin [slvt_twin $inst]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr round_swaps
+        }
+    }
+    incr swapped $round_swaps
+    if {!$round_swaps} break
+}
 
-# Legalize only the new and resized cells
-set locked {}
+# Count what changed
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {![dict exists $before $name]} {
+        error "eco: $name was added, which would need routing"
+    }
+    lassign [dict get $before $name] old_master old_location old_width
+    if {$old_location ne [$inst getLocation] || $old_width != [[$inst getMaster] getWidth]} {
+        error "eco: $name moved or changed width, which would need routing"
+    }
+    if {$old_master ne [[$inst getMaster] getName]} {
+        incr resized
+    }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+puts "eco: $resized cells swapped to SLVT in $round rounds"
 
-# Unroute every net whose pins were added, resized or moved
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] old_master old_location
-        if {$old_master eq $master && $old_location eq [$inst getLocation]} continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set changed [$net getName] $net
-    }
-}
-foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-set added 0
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        incr added
-    }
-}
-puts "eco: [dict size $changed] nets unrouted, $added instances added"
-
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
+# Supplies of the swapped cells
 global_connect
-check_placement
 
 # Timing after the ECO, on extracted parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
