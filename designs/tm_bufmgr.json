@@ -76,6 +76,14 @@
   "model": "model/reference/tm_reference_pkg.sv",
   "macros": [
     {
+      "name": "fakeregfile_64x64",
+      "model": [
+        "tb/macros/tm_macro_fault_pkg.sv",
+        "tb/macros/tm_regfile_model.sv",
+        "tb/macros/fakeregfile_64x64.sv"
+      ]
+    },
+    {
       "name": "fakeregfile_128x64",
       "model": [
         "tb/macros/tm_macro_fault_pkg.sv",

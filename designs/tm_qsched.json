@@ -82,6 +82,14 @@
         "tb/macros/tm_regfile_model.sv",
         "tb/macros/fakeregfile_64x64.sv"
       ]
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "tb/macros/tm_macro_fault_pkg.sv",
+        "tb/macros/tm_regfile_model.sv",
+        "tb/macros/fakeregfile_128x64.sv"
+      ]
     }
   ],
   "platform": "asap7",

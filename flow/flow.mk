@@ -101,7 +101,8 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # Timing ECO on the routed database: repair, legalize, route the changed
 # nets. It writes 5_route.odb, which the final stage reads.
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.hash
-	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/flow/eco/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/flow/eco/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/flow/eco/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/eco.done $(FLOW_BUILD)/$(1)/final.hash

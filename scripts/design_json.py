@@ -53,11 +53,13 @@ def main():
     macros = [macro("fakeregfile_64x64"), macro("fakeregfile_128x64"), {"name": "tm_qsched"}, {"name": "tm_bufmgr"}]
 
     designs = {"design.json": describe("tm_slice", everything, bench, None, macros, [clk, scan_clk])}
-    for level, instance, memory in (("tm_qsched", "dut.u_qsched0", "fakeregfile_64x64"),
-                                    ("tm_bufmgr", "dut.u_bufmgr", "fakeregfile_128x64")):
+    # The memory wrapper instantiates either register file, so both are
+    # macros of each partition's RTL, though only one is placed there.
+    memories = [macro("fakeregfile_64x64"), macro("fakeregfile_128x64")]
+    for level, instance in (("tm_qsched", "dut.u_qsched0"), ("tm_bufmgr", "dut.u_bufmgr")):
         own = common + levels[level]
         rest = [name for name in everything if name not in own]
-        designs[f"designs/{level}.json"] = describe(level, own, rest + bench, instance, [macro(memory)], [clk])
+        designs[f"designs/{level}.json"] = describe(level, own, rest + bench, instance, memories, [clk])
 
     for path, content in designs.items():
         text = json.dumps(content, indent=2) + "\n"

@@ -25,11 +25,16 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_before.spef
-eco_read_spef $::env(RESULTS_DIR)/5_eco_before.spef
+# Extract the routed wires in a session of its own: extraction drops the
+# router's patches from the database, which sign-off then finds missing
+# from the GDS.
+if {$::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_eco.spef
+    exit
+}
+eco_read_spef $::env(RESULTS_DIR)/5_eco.spef
 if {![eco_report before]} {
     puts "eco: nothing to repair"
     write_db $::env(RESULTS_DIR)/5_route.odb
@@ -103,10 +108,7 @@ puts "eco: $resized cells swapped to SLVT in $round rounds"
 # Supplies of the swapped cells
 global_connect
 
-# Timing after the ECO, on extracted parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_after.spef
-eco_read_spef $::env(RESULTS_DIR)/5_eco_after.spef
-eco_report after
-
 write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Timing after the swaps, on the same wires
+eco_report after
