@@ -140,3 +140,8 @@ The Murphi models found no fault in the queue protocol as specified. Their varia
      - Two backlogged queues whose weights ask for more than a queue can take in five cycles alternate, and their finish tags drift apart until the modulo compare inverts.
      - A grant starts from the port's virtual time when the queue's tag lags behind it.
      - Shaping run, weights on every port with tags past 8,192
+   * - B5
+     - Minor
+     - The observation flops of each memory wrapper capture the parity of the macro inputs. The link-memory write data is the entry twice and each write-mask field has an even number of equal bits, so those parities are constant, synthesis removes the flops (40 of 72 remain in the buffer manager, 4 of 6 in a scheduler), and scan cannot see the logic in front of those macro inputs.
+     - Open. The wrapper needs a compaction that no caller can cancel, such as the parity of one half of the data word and one bit of each mask field. This is an RTL change, so the RTL is not frozen yet.
+     - Scan capture simulation (scripts/scan/scan_sim.sh), which checks every observation flop that remains

@@ -65,3 +65,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["bus_write_data"]
+reason = "the configuration request bus has the same ports at every partition; no writable register of a scheduler is wider than 13 bits, so bits 13 to 31 of the write data are unused"
