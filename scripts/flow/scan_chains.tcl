@@ -44,6 +44,67 @@ proc scan_clock_class {inst} {
     return free
 }
 
+# The net that a chain starts from: the output of the scan_in port's
+# buffer, which is added where placement did not add one.
+proc scan_port_input {block port} {
+    set net [$port getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$port getName]_buffer"]
+    set buffered [odb::dbNet_create $block "[$port getName]_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    scan_place_at_port $buffer $port
+    return $buffered
+}
+
+# Drive the scan_out port from the chain's last flop through a buffer,
+# reusing the port buffer of placement and removing the RTL's tie.
+proc scan_port_output {block port last} {
+    set net [$port getNet]
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set buffer $inst
+        }
+    }
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$port getName]_buffer"]
+        set old $net
+        set net [odb::dbNet_create $block "[$port getName]_buffered"]
+        $port connect $net
+        [$buffer findITerm Y] connect $net
+        scan_place_at_port $buffer $port
+    } else {
+        set old [[$buffer findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $last
+
+    # Remove the tie that drove the port in the RTL
+    if {$old ne "NULL" && $old ne $last} {
+        foreach iterm [$old getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match TIELO* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+proc scan_place_at_port {inst port} {
+    set box [$port getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
 # Order the scan flops by placement, in rows of ROW um snaking east and
 # west, and share them over the scan_in/scan_out pairs of the block. A
 # chain may hold at most LIMIT flops.
@@ -125,28 +186,14 @@ proc scan_stitch_chains {{limit 400} {row 10.0}} {
         set room [expr {$length - [llength $tail]}]
         set chain [concat [lrange $free $position [expr {$position + $room - 1}]] $tail]
         incr position $room
-        set previous [$scan_in getNet]
+        set previous [scan_port_input $block $scan_in]
         foreach item $chain {
             set si [[lindex $item 2] findITerm SI]
             $si disconnect
             $si connect $previous
             set previous [[[lindex $item 2] findITerm QN] getNet]
         }
-
-        # Move the scan_out port onto the last flop's output
-        set old [$scan_out getNet]
-        $scan_out connect $previous
-        if {$old ne "NULL" && $old ne $previous} {
-            foreach iterm [$old getITerms] {
-                set driver [$iterm getInst]
-                if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match TIELO* [[$driver getMaster] getName]]} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-                odb::dbNet_destroy $old
-            }
-        }
+        scan_port_output $block $scan_out $previous
         puts "scan: chain $index holds [llength $chain] flops"
     }
 
