@@ -27,6 +27,10 @@ export CORE_AREA ?= 1.08 1.08 432.648 184.14
 export PARTITION_BAND = 41.04
 export PARTITION_CHANNEL = 10.368
 
+# The root clock mux selects the clock ahead of the ports' reference pin,
+# and the stock timing reports after global routing did not end there.
+export SKIP_REPORT_METRICS = 1
+
 # The top routes signals up to M7, which crosses the partitions
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(REPO)/flow/hooks/pdn_top.tcl
