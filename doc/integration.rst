@@ -109,26 +109,38 @@ The slice's grid ends in straps on M8 and M9. Its static drop is closed on the a
 Hand-off views
 --------------
 
-Each level (``tm_slice``, ``tm_qsched`` and ``tm_bufmgr``) is delivered with the views below. They are written by ``make`` targets of the flow, which are named here once the flow defines them.
+Each partition's views are written by ``make flow-final`` into ``build/flow/handoff/``, from the partition's routed database after its timing ECO. The top is built on these views. The top's own views are its final results in ``build/flow/tm_slice/results/asap7/tm_slice/base/``.
 
 .. list-table:: Views per level
    :header-rows: 1
 
    * - View
+     - File
      - Use
    * - GDS
+     - ``NAME.gds``
      - Layout. The ASAP7 register-file macros have no layout in the platform and remain empty cells.
    * - LEF
-     - Abstract for placement and routing
-   * - Liberty, SS and FF
-     - Timing model, one file per corner
+     - ``NAME.lef``
+     - Abstract for placement and routing, with every layer that the partition uses blocked over it
+   * - Liberty, slow, typical and fast
+     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Timing model, one file per corner, each written in a session of its own from an SDC without a driving cell on the clock port
    * - Verilog netlist
-     - Gate-level simulation and equivalence
-   * - SPEF, SS and FF
-     - Parasitics for flat timing
-   * - SDC, per mode
-     - Constraints for func, shift, capture and mbist
+     - ``NAME.v``
+     - Gate-level simulation, equivalence and flat timing
+   * - SPEF
+     - ``NAME.spef``
+     - Extracted parasitics for flat timing (one set of extraction rules serves every corner)
+   * - SDC
+     - ``NAME.sdc``, and ``constraints/NAME/NAME.sdc`` with ``SIGNOFF_MODE`` set to func, shift, capture or mbist
+     - Constraints as the flow read them, and the source for each mode
    * - Pin order
+     - ``flow/pin_order.tcl``
      - Pin sides and order, as listed above
    * - Budgets
+     - ``flow/budgets.tcl``
      - Port budgets of the top and the partitions, including the three cross-partition paths
+   * - Scan chain and memory map
+     - ``doc/test_maps.rst``
+     - Which chain holds which registers, and where each register file, its BIST collar and its read-data register sit
