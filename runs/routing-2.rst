@@ -32,3 +32,8 @@ The ECO went through four forms before it ran:
 Sign-off's LVS then found two M2 wires of the database missing from the GDS of tm_bufmgr. The ECO had written its database after extracting in the same session, and extraction drops the router's patches. Extraction now runs in a session of its own, and both partitions were finished again from their routed databases.
 
 Sign-off also asked for the 64x64 register file among the buffer manager's RTL macros, because the memory wrapper instantiates either one. Both are now listed for both partitions.
+
+The scheduler's own mutant draw caught 24 of 30 (80%, limit 85%). The bench then got a two-word BIST fault in one memory, zero-rate shapers on every queue of port 0, a directed virtual-time sequence, finish tags spread round the whole range, and deficit reads under long packets. A rerun of the check alone caught 28 of 30 and 20 of 20 control mutants; the slice's own draw stays at 30 of 30. The two survivors are held to be equivalent, which no proof has confirmed:
+
+- Mutant 9 holds the tail memory's read enable at 1 outside BIST. The extra reads only refresh the read register in idle cycles, and the held word is used only when a cell for a queue at or above the queue count is discarded, where it reaches a link write and an update whose valid bits are low.
+- Mutant 24 drops the stop bit from the second selector level. A stopped queue has its head-known bit clear and never gets a head again before reset, and the first level still checks the stop bit, so the second level never sees it as eligible.

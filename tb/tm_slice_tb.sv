@@ -225,6 +225,7 @@ module tm_slice_tb;
   int marked_cells;
   int slot_marks[QUEUE_SLOTS];
   int trace_port;
+  int port0_queues[$];
 
   // scheduling order of watched ports, with tags relative to the watch start
   bit order_watch[PORTS];
@@ -745,6 +746,7 @@ module tm_slice_tb;
       if (deq_data[DEQ_MARK]) marked_cells++;
       if (deq_data[DEQ_MARK]) slot_marks[slot]++;
       slot_cells[slot]++;
+      if (port == 0) port0_queues.push_back(slot % QUEUE_STRIDE);
       slot_bytes[slot] += deq_data[ENQ_META_LSB + META_BYTES_LSB +: 8] + 1;
       port_cells[port]++;
       mac_due[port].push_back(cycle + mac_delay[port] + random_range(0, mac_jitter[port]));
@@ -1272,6 +1274,35 @@ module tm_slice_tb;
     clear_faults();
   endtask
 
+  // Two stuck-at-1 words in one macro. The r0 reads of the second and
+  // last March elements both find them, so a collar that kept the last
+  // failing address would name the upper word instead of the lower.
+  task automatic bist_two_words(int macro, int lower, int upper);
+    reset_slice(16);
+    clear_faults();
+    tm_macro_fault_pkg::table_clear();
+    tm_macro_fault_pkg::table_enable[macro] = 1'b1;
+    tm_macro_fault_pkg::table_scope[macro] = macro_scope(macro);
+    tm_macro_fault_pkg::table_name[macro] = macro_name(macro);
+    tm_macro_fault_pkg::table_address[macro] = upper;
+    tm_macro_fault_pkg::table_mask[macro] = 64'd1 << 12;
+    tm_macro_fault_pkg::table_value[macro] = 64'd1 << 12;
+    tm_macro_fault_pkg::table_generation++;
+    tm_macro_fault_pkg::fault_scope = macro_scope(macro);
+    tm_macro_fault_pkg::fault_name = macro_name(macro);
+    tm_macro_fault_pkg::stuck_address = lower;
+    tm_macro_fault_pkg::stuck_mask = 64'd1 << 50;
+    tm_macro_fault_pkg::stuck_value = 64'd1 << 50;
+    tm_macro_fault_pkg::stuck_enable = 1'b1;
+    reference.bist_fail_expected[macro] = 1'b1;
+    reference.bist_address_expected[macro] = lower;
+    run_bist(BIST_LIMIT * 4);
+    if (!test_bist_fail) fail($sformatf("BIST passed with two stuck words in %s %s", macro_scope(macro), macro_name(macro)));
+    check_bist_results();
+    tm_macro_fault_pkg::table_clear();
+    clear_faults();
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     reset_slice(16);
@@ -1304,6 +1335,7 @@ module tm_slice_tb;
     bist_with_fault("g_bank[3]", "g_free[0]", 6 * 3 + 4, 101, 17, 1'b1);
     bist_every_macro(8);
     bist_every_macro(29);
+    bist_two_words(24, 9, 50);
 
     // clean traffic after the reset that follows BIST
     reset_slice(16);
@@ -1761,6 +1793,8 @@ module tm_slice_tb;
     logic [31:0] value;
     logic [63:0] response;
     int sent_before;
+    int starved_before[QUEUES_PER_PORT];
+    int starved_cells;
     int queues[4];
     logic [15:0] top_addresses[8];
     reset_slice(16);
@@ -1956,6 +1990,35 @@ module tm_slice_tb;
     write_register(scheduler(1), queue_address(4, 2), 12'hFFF);
     wait_cycles(600);
     if (slot_cells[QUEUE_STRIDE + 2] == sent_before) fail("config: queue did not resume with its shaper off");
+
+    // rate 0 and burst 0 on every queue of port 0, one cell each at most
+    traffic_enable = 1'b0;
+    drain(6000);
+    for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
+      write_register(scheduler(0), queue_address(5, queue), 0);
+      write_register(scheduler(0), queue_address(4, queue), 0);
+      starved_before[queue] = slot_cells[queue];
+    end
+    for (int port = 0; port < PORTS; port++) port_weight[port] = 0;
+    port_weight[0] = 1;
+    queue_first[0] = 0;
+    queue_count[0] = QUEUES_PER_PORT;
+    port_limit[0] = 200;
+    cells_low = 1;
+    cells_high = 1;
+    traffic_enable = 1'b1;
+    wait_cycles(1500);
+    starved_cells = 0;
+    for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
+      starved_cells += slot_cells[queue] - starved_before[queue];
+      if (slot_cells[queue] - starved_before[queue] > 1) fail($sformatf("config: queue %0d of port 0 with rate 0 and burst 0 sent %0d cells", queue, slot_cells[queue] - starved_before[queue]));
+    end
+    $display("bench: %0d cells left the starved queues of port 0, %0d cells waiting", starved_cells, reference.port_backlog(0));
+    if (reference.port_backlog(0) < QUEUES_PER_PORT) fail("config: too few cells waiting on the starved port");
+    traffic_enable = 1'b0;
+    for (int queue = 0; queue < QUEUES_PER_PORT; queue++) write_register(scheduler(0), queue_address(4, queue), 12'hFFF);
+    drain(6000);
+    if (reference.port_backlog(0) != 0) fail("config: port 0 did not resume with its shapers off");
 
     // write every queue's RW registers, then read them all back
     traffic_enable = 1'b0;
@@ -2189,8 +2252,134 @@ module tm_slice_tb;
     finish_run();
   endtask
 
+  // pace port 0 to one grant in flight, after its queues are filled
+  task automatic pace_port0();
+    wait_directed(1000);
+    wait_cycles(40);
+    mac_delay[0] = 30;
+    write_register(TARGET_TOP, 16'h0010, 1);
+  endtask
+
+  task automatic wait_slot_cells(int slot, int cells, int limit);
+    for (int waited = 0; waited < limit && slot_cells[slot] < cells; waited++) wait_cycles(1);
+  endtask
+
+  task automatic wait_port0_empty(int limit);
+    wait_directed(200);
+    for (int waited = 0; waited < limit && reference.port_backlog(0) > 0; waited++) wait_cycles(1);
+  endtask
+
+  task automatic release_port0();
+    mac_delay[0] = 1;
+    write_register(TARGET_TOP, 16'h0010, CREDIT_LIMIT_RESET);
+  endtask
+
+  // Queue 0 of port 0 takes the virtual time to 32 with its tag at 96,
+  // then queue 1 becomes backlogged at 32. Two cells of 80 bytes give
+  // queue 1 the tags 32 and 112, so queue 0 goes between them. Bit 5 of
+  // the virtual time decides the order, which the order check watches.
+  task automatic backlog_at_virtual_time();
+    int sent;
+    reset_slice(16);
+    sent = slot_cells[0];
+    block_port(0);
+    for (int queue = 0; queue < QUEUES_PER_PORT; queue++) order_cells[queue] = 0;
+    order_time[0] = 0;
+    order_grants[0] = 0;
+    order_locked[0] = 1'b0;
+    order_watch[0] = 1'b1;
+    send_packet(0, 0, 1, 31, 0);
+    send_packet(0, 0, 1, 63, 0);
+    send_packet(0, 0, 1, 63, 0);
+    pace_port0();
+
+    // join after the second grant, long before the credit for the third
+    wait_slot_cells(0, sent + 2, 2000);
+    send_packet(0, 1, 1, 79, 0);
+    send_packet(0, 1, 1, 79, 0);
+    wait_port0_empty(2000);
+    $display("bench: port 0 granted %0d cells after a backlog at virtual time 32", order_grants[0]);
+    if (order_grants[0] != 5) fail($sformatf("virtual time: port 0 granted %0d of 5 cells", order_grants[0]));
+    order_watch[0] = 1'b0;
+    release_port0();
+  endtask
+
+  // Finish tags of queues low, middle and high of port 0 (one group) end
+  // up at 40960, 0 and 16384 above the virtual time at the start, each
+  // before the next around the range, so that no queue beats both others
+  // and the lowest index must win. Queue low (weight shift 6) holds the
+  // port with a three-cell packet while the virtual time passes the
+  // others. The order check does not follow tags spread this far, so the
+  // queue of each grant is checked here.
+  task automatic tags_around_range(int low, int middle, int high);
+    int expected[6];
+    int sent;
+    int first;
+    write_register(scheduler(0), queue_address(3, low), 6);
+    write_register(scheduler(0), queue_address(3, middle), 0);
+    write_register(scheduler(0), queue_address(3, high), 0);
+    block_port(0);
+    sent = slot_cells[low];
+    first = port0_queues.size();
+    send_packet(0, low, 3, 127, 0);
+    send_packet(0, low, 1, 255, 0);
+    send_packet(0, middle, 1, 63, 0);
+    pace_port0();
+
+    // queue high joins after the second grant
+    wait_slot_cells(low, sent + 2, 2000);
+    send_packet(0, high, 1, 63, 0);
+    wait_port0_empty(3000);
+    expected = '{low, low, low, low, middle, high};
+    if (port0_queues.size() - first != 6) fail($sformatf("tag range: port 0 sent %0d of 6 cells of queues %0d, %0d and %0d", port0_queues.size() - first, low, middle, high));
+    for (int index = 0; index < 6 && first + index < port0_queues.size(); index++) begin
+      if (port0_queues[first + index] != expected[index]) fail($sformatf("tag range: grant %0d of port 0 went to queue %0d, expected queue %0d", index, port0_queues[first + index], expected[index]));
+    end
+    release_port0();
+  endtask
+
+  // Packets of twelve 256-byte cells on a queue with quantum 16 take its
+  // deficit from 1024 down to -2048 while each packet holds the port.
+  // Reads of DEFICIT at random distances from the grants meet the counter
+  // word in every forwarding stage, and must stay in that range.
+  task automatic deficit_in_packet();
+    logic [31:0] value;
+    longint deadline;
+    int deficit;
+    int reads;
+    reset_slice(16);
+    write_register(scheduler(0), queue_address(6, 4), 16);
+    wait_cycles(2 * 128);
+    expect_register(scheduler(0), queue_address(8, 4), 1024);
+    for (int packet = 0; packet < 10; packet++) send_packet(0, 4, 12, 255, 0);
+
+    // read the counter until the last packet is out
+    reads = 0;
+    deadline = cycle + 8000;
+    while (cycle < deadline && (directed.size() > 0 || enq_valid || reference.port_backlog(0) > 0)) begin
+      read_register(scheduler(0), queue_address(8, 4), value);
+      deficit = int'($signed(value[15:0]));
+      if (deficit <= -12 * 256 || deficit > 1024) fail($sformatf("deficit: DEFICIT %0d of queue 4 of port 0 outside -3071 to 1024", deficit));
+      reads++;
+      wait_cycles(random_range(0, 7));
+    end
+    $display("bench: %0d reads of DEFICIT while packets of quantum 16 passed", reads);
+    if (reference.port_backlog(0) > 0) fail("deficit: packets of queue 4 of port 0 not sent in 8000 cycles");
+    wait_cycles(4 * 128);
+    expect_register(scheduler(0), queue_address(8, 4), 1024);
+  endtask
+
   task automatic test_hazards();
     int collisions;
+    backlog_at_virtual_time();
+
+    // spread tags over each pair of low queues in group 0 and a third
+    reset_slice(16);
+    for (int low = 0; low < 6; low++) begin
+      for (int middle = low + 1; middle < 7; middle++) tags_around_range(low, middle, middle + 1);
+    end
+    $display("bench: tags spread around the range on 21 sets of queues of port 0 by cycle %0d", cycle);
+    deficit_in_packet();
     reset_slice(16);
     collisions = tm_macro_fault_pkg::collisions;
 

@@ -2,39 +2,44 @@
 
 Grenfell-TM is one egress traffic manager slice of a 12.8 Tb/s switch. It keeps 40 queues for each of four 100GbE ports over a shared buffer of 4,096 cells of 256 bytes, schedules them by finish tag with token-bucket shaping, deficits and egress credits, and takes one enqueue and one dequeue every cycle at 937.5 MHz in ASAP7. It is built in five hardened partitions (four queue schedulers and a buffer manager) under a top level, with 32 register-file macros, memory BIST and scan.
 
-![Placed slice](doc/images/tm_slice_placed.png)
+![Routed slice](doc/images/tm_slice_routed.png)
 
-The picture is the placed top level with its five partitions (run placement-2, see runs/).
+The picture is the routed top level with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge (run routing-2, see runs/). The routed partitions are in doc/images/.
 
 ## Status
 
-**Not signed off.** The design is placed at every level at full size; clock trees, routing, GDS and the full `signoff` runs have not been made yet. The RTL, the testbench and the queue-protocol models pass.
+**Not signed off.** Every level has been taken through the clock tree, routing, a timing ECO and GDS, and `signoff run` (every check, all four modes) has been run on each. None passes yet; each miss is listed with its figure and cause in signoff/pending. The RTL is not frozen: the scan capture simulation showed that one observation flop of most memory wrappers is constant (design review B5), which calls for one more RTL change.
 
-Figures below come from commit a681d5c. The RTL, bench and tm_qsched rows were repeated by `make test` on a clean clone of that commit (16 minutes, 10 passed, 0 failed); the other placed figures are from run placement-2 on the same RTL. Two mutants survive in the draw (a lost reset of the tag order in u_qsched3 and one queue's tag update), within the bars.
+The layout figures come from run routing-2: the partitions were built with the flow as of commit b859791, and the top on their views with the same flow and the report setting of commit e097053. The scan-port buffering added in commit 2e4b40a is not yet in these layouts. The RTL is that of commit 1d49b8e, unchanged since. The RTL and bench rows were repeated by `make test` on a clean clone of commit 2e4b40a (20 minutes, 10 passed, 0 failed).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench (func-1) |
-| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench (func-1) |
-| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench (func-1) |
+| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench |
+| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench |
+| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench |
 | Grant to next head back from link memory | 6 cycles | 4 (by the pipeline, edges 1 to 5) | doc/plan.rst, bench single_queue |
-| March C- on all 32 macros | 20,000 cycles | 1,293 | signoff bench (func-1) |
-| RTL line and branch coverage | 90% | 99.2% and 98.9% | signoff coverage (func-1) |
-| Mutants caught, general and control | 85% and 70% | 96.7% and 95.0% | signoff mutants (func-1) |
-| Queue-protocol models (Murphi) | no violation | pass, 2.35 M and 0.24 M states | make model |
-| Placed setup WNS at SS, tm_qsched | -53 ps (5% of the period) | -3.9 ps | placement-2 |
-| Placed setup WNS at SS, tm_bufmgr | -53 ps | -0.7 ps | placement-2 |
-| Placed setup WNS at SS, tm_slice on the partition views | -53 ps | -35.6 ps, on a scan output timed in func mode; functional paths meet | placement-2 |
-| Cross-partition single-cycle paths, flat on the placed netlists | -53 ps before the clock tree | candidate to grant -4.2 ps, grant to macro address +283.9 ps, return to head flops +132.1 ps | placement-2, make cross-paths |
-| SLVT share of cells | at most 28% | 3.7% (4.4% in each scheduler, 0.1% buffer manager, 0% top) | placement-2 |
-| Scan chains | at most 400 flops | 16 a scheduler, 12 buffer manager, 8 top, at most 238 flops | placement-2 |
+| March C- on all 32 macros | 20,000 cycles | 1,293 | signoff bench |
+| RTL line and branch coverage, all bench runs | 90% | 99.2% and 98.9% (slice), in CI | signoff coverage |
+| Mutants caught, general and control | 85% and 70% | slice 100% and 100%; tm_bufmgr 90% and 95%; tm_qsched 93% and 100%, two survivors held equivalent (runs/routing-2.rst) | signoff mutants; tm_qsched after the bench change of this commit |
+| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh |
+| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched -7.3 ps (3 endpoints, grant pins); tm_bufmgr +0.8 ps; tm_slice TOP_SETUP | signoff slack, routing-2 |
+| Hold at SS and FF, all modes | 0 | tm_qsched +4.3 ps; tm_bufmgr +2.2 ps; tm_slice -14.7 ps (4 endpoints from cfg_out_ready) | signoff slack, routing-2 |
+| Static IR drop | partitions 1%, top 2% | tm_qsched 1.17%; tm_bufmgr 1.05%; tm_slice 11.6% with the partitions' own power (see below) | signoff ir, routing-2 |
+| DRC and routing | no violation | 0 at every level | signoff drc, routing, routing-2 |
+| Clock skew inside a partition | 60 ps (plan) | tm_qsched 37 ps; tm_bufmgr 149 ps | signoff clocks, routing-2 |
+| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched met; tm_bufmgr 83 ps; tm_slice 62 ps | signoff clocks, routing-2 |
+| SLVT share of cells | at most 28% | FLAT_SLVT | scripts/flow/check_targets.sh, routing-2 |
+| Scan chains | at most 400 flops | 16 a scheduler (longest 238), 12 in the buffer manager (257), 8 at the top; flushed intact at every level | scripts/scan/scan_sim.sh, routing-2 |
+| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds | scripts/scan/scan_sim.sh |
+| Flat timing across the levels with extracted parasitics | 0 | FLAT_TIMING | scripts/flow/flat_timing.sh, routing-2 |
 | Cells, tm_qsched (ceiling) | 48,000 | 32,391 at 40 queues | synthesis |
-| Cells, tm_bufmgr (ceiling) | 36,000 | 18,024 | synthesis |
-| Cells, tm_slice own logic (ceiling) | 22,000 | 7,388 | synthesis |
-| Outline near 2:1 | near 2:1 | 433.7 x 185.2 um, 2.34:1 | floorplan |
-| Setup and hold in every mode after routing, IR drop, DRC, LVS | as specified | not run | |
+| Cells, tm_bufmgr (ceiling) | 36,000 | 18,126 | synthesis |
+| Cells, tm_slice own logic (ceiling) | 22,000 | 7,509 placed | routing-2 |
+| Outline near 2:1 | near 2:1 | 433.7 x 185.2 um (80,334 um2), 2.34:1 | routing-2 |
 
-Open: clock trees, routing, GDS and hand-off views at every level; the full sign-off runs in all four modes; flat timing with extracted parasitics; scan shift simulation; the four-state simulation; IR drop; the outline is 2.34:1, wider than near 2:1, because the schedulers grew with their 40 queues; the slice is about 155,000 cells against the estimate of 125,000 (doc/plan.rst, Trial synthesis). Open items with their figures are listed in signoff/pending.
+The drop at the top is computed by sign-off with each partition drawing the power of its own run, and the buffer manager's run gives 171.6 mW, 162.7 mW of it in its 24 register files (6.8 mW each from the platform's Liberty, against the specification's estimate of 1.6 mW). That is about 9.9 W/mm2 over the buffer manager, fed from bumps 40 um apart through M9 and M8 straps, and the drop reaches 11.6% at its centre. The grid above M6 has not been designed for that density yet.
+
+Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
@@ -45,7 +50,9 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make test` | the checks of every landing: sign-off of RTL and bench (lock, design, bench, coverage, mutants), tm_qsched through global placement, early sign-off of every level, the floorplan and scan check |
 | `make bench` | the top-level testbench in Verilator, ten runs |
 | `make model` | the Murphi models of the queue protocol |
-| `make flow-all` | synthesis and placement of every level, abstracts of the partitions, the cross-partition paths |
+| `make flow-all` | every level through placement, the top on the routed partitions' views, and the cross-partition paths on the placed netlists |
+| `make flow-final` | every level through the clock tree, routing, the timing ECO and GDS, with the partitions' hand-off views |
+| `make signoff` | `make flow-final`, then `signoff run` on every level and the project's own checks (hours; outside CI) |
 | `make qsched-gpl` | tm_qsched through global placement |
 
 The test command is `make test`.
