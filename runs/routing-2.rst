@@ -37,3 +37,43 @@ The scheduler's own mutant draw caught 24 of 30 (80%, limit 85%). The bench then
 
 - Mutant 9 holds the tail memory's read enable at 1 outside BIST. The extra reads only refresh the read register in idle cycles, and the held word is used only when a cell for a queue at or above the queue count is discarded, where it reaches a link write and an update whose valid bits are low.
 - Mutant 24 drops the stop bit from the second selector level. A stopped queue has its head-known bit clear and never gets a head again before reset, and the first level still checks the stop bit, so the second level never sees it as eligible.
+
+The top was then built on the partitions' views: synthesis, floorplan, placement (setup +6.7 ps with ideal clocks), a clock tree from the root mux balanced to the partitions' clock pins, global routing with no overflow (8.2% of the resources, 602 tracks on M7), detailed routing with no violation, and the same ECO (41 cells swapped). Its stock metrics report after global routing ran for eight minutes without ending, because the root clock mux selects the clock ahead of the ports' reference pin, so the step was stopped and the top's stock reports are skipped since. The routed partitions' scan-port buffering (commit 2e4b40a) came after these layouts were placed.
+
+Sign-off of the three levels (all four modes, SS, TT and FF, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tm_qsched
+     - tm_bufmgr
+     - tm_slice
+   * - Setup slack
+     - -7.3 ps, 3 endpoints from grant_queue[2]
+     - +0.8 ps
+     - +20.2 ps
+   * - Hold slack
+     - +4.3 ps
+     - +2.2 ps
+     - -14.7 ps, 4 endpoints from cfg_out_ready
+   * - Static drop
+     - 1.17%
+     - 1.05%
+     - 11.6%
+   * - Clock skew and port skew
+     - 37 ps, met
+     - 149 ps, 83 ps over the mean
+     - port registers 62 ps over the mean
+   * - DRC, LVS, routing, equivalence
+     - pass
+     - pass
+     - pass
+   * - Power (sign-off workload)
+     - 23.2 mW
+     - 171.6 mW
+     - 270.3 mW
+
+The top's drop is the largest miss. Sign-off powers each partition with its own run's power, and the buffer manager's 24 register files draw 6.8 mW each by the platform's Liberty, against the specification's estimate of 1.6 mW. That is about 9.9 W/mm2 over the buffer manager, fed from bumps 40 um apart through M9 and M8 straps, and the drop reaches 11.6% at its centre.
+
+The project's own checks on the routed levels: the scan flush and capture simulation passes at every level (84 chains at the top, longest 257, every read-data register holds, 0 unknown bits). Flat timing across the levels (OpenSTA on the three final netlists and SPEFs, every partition copy) gives setup -14.9 ps in func at SS and hold -21.2 ps in shift at FF; of the cross-partition paths the candidate path from u_qsched0 is -0.2 ps, the grant to macro address +258.1 ps and the return to head flops +10.3 ps. Flat clock arrivals spread 159.9 ps at FF against the plan's 100 ps. SLVT is 7.4% of all cells.

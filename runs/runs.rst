@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, oldest first. Timing is setup at SS (0.63 V, 100 C) with placement parasitics and ideal clocks, 32 ps uncertainty and 5% derates, in ps. Hold is the worst of SS and FF. Overflow and DRC counts come after global and detailed routing, which no run has reached yet.
+Every run of the flow that decided something, oldest first. Timing is setup at SS (0.63 V, 100 C) with 32 ps uncertainty and 5% derates, in ps: with placement parasitics and ideal clocks up to detailed placement, and from sign-off's extracted parasitics, all modes, once a level reaches GDS. Hold is the worst of SS and FF. Overflow comes from global routing and the DRC count from detailed routing. Area is standard-cell area with the macros given apart.
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +87,50 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 
      - 
      - 1,091.7 cells
+   * - routing-1
+     - tm_bufmgr
+     - GDS
+     - -29.8
+     - -29.8
+     - -244.1 (shift)
+     - 0
+     - 0
+     - 3,112.1 cells, 6,741.5 macros
+   * - routing-1
+     - tm_qsched
+     - detailed routing (stopped)
+     - -0.8 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - routing-2
+     - tm_qsched
+     - GDS, ECO
+     - -7.3
+     - -8.3
+     - +4.3
+     - 0
+     - 0
+     - 4,609.0 cells, 468.2 macros
+   * - routing-2
+     - tm_bufmgr
+     - GDS, ECO
+     - +0.8
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 3,073.7 cells, 6,741.5 macros
+   * - routing-2
+     - tm_slice
+     - GDS, ECO
+     - +20.2
+     - 0
+     - -14.7
+     - 0
+     - 0
+     - 1,287.5 cells, five partitions
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.

@@ -22,16 +22,18 @@ The layout figures come from run routing-2: the partitions were built with the f
 | RTL line and branch coverage, all bench runs | 90% | 99.2% and 98.9% (slice), in CI | signoff coverage |
 | Mutants caught, general and control | 85% and 70% | slice 100% and 100%; tm_bufmgr 90% and 95%; tm_qsched 93% and 100%, two survivors held equivalent (runs/routing-2.rst) | signoff mutants; tm_qsched after the bench change of this commit |
 | No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh |
-| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched -7.3 ps (3 endpoints, grant pins); tm_bufmgr +0.8 ps; tm_slice TOP_SETUP | signoff slack, routing-2 |
+| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched -7.3 ps (3 endpoints, grant pins); tm_bufmgr +0.8 ps; tm_slice +20.2 ps | signoff slack, routing-2 |
 | Hold at SS and FF, all modes | 0 | tm_qsched +4.3 ps; tm_bufmgr +2.2 ps; tm_slice -14.7 ps (4 endpoints from cfg_out_ready) | signoff slack, routing-2 |
 | Static IR drop | partitions 1%, top 2% | tm_qsched 1.17%; tm_bufmgr 1.05%; tm_slice 11.6% with the partitions' own power (see below) | signoff ir, routing-2 |
 | DRC and routing | no violation | 0 at every level | signoff drc, routing, routing-2 |
 | Clock skew inside a partition | 60 ps (plan) | tm_qsched 37 ps; tm_bufmgr 149 ps | signoff clocks, routing-2 |
+| Spread of clock arrivals, flat | 100 ps (plan) | 159.9 ps at FF (partition pins at 148 to 178 ps, buffer manager insertion 150 to 256 ps) | scripts/flow/clock_report.sh, routing-2 |
+| Partition drop plus top drop | 3% | 12.75% (see below) | scripts/flow/check_targets.sh, routing-2 |
 | Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched met; tm_bufmgr 83 ps; tm_slice 62 ps | signoff clocks, routing-2 |
-| SLVT share of cells | at most 28% | FLAT_SLVT | scripts/flow/check_targets.sh, routing-2 |
+| SLVT share of cells | at most 28% | 7.4% of the whole slice (tm_bufmgr 1.2%, top 5.0%) | scripts/flow/check_targets.sh, routing-2 |
 | Scan chains | at most 400 flops | 16 a scheduler (longest 238), 12 in the buffer manager (257), 8 at the top; flushed intact at every level | scripts/scan/scan_sim.sh, routing-2 |
 | Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds | scripts/scan/scan_sim.sh |
-| Flat timing across the levels with extracted parasitics | 0 | FLAT_TIMING | scripts/flow/flat_timing.sh, routing-2 |
+| Flat timing across the levels with extracted parasitics | 0 | setup -14.9 ps (func, SS), hold -21.2 ps (shift, FF); candidate to grant -0.2 ps from u_qsched0, grant to macro address +258.1 ps, return to head flops +10.3 ps | scripts/flow/flat_timing.sh, routing-2 |
 | Cells, tm_qsched (ceiling) | 48,000 | 32,391 at 40 queues | synthesis |
 | Cells, tm_bufmgr (ceiling) | 36,000 | 18,126 | synthesis |
 | Cells, tm_slice own logic (ceiling) | 22,000 | 7,509 placed | routing-2 |
