@@ -1,20 +1,23 @@
 #!/bin/bash
 # Flat timing of the cross-partition paths on the placed levels
-set -euo pipefail
+set -uo pipefail
 
 build=$1
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 views=$build/views
+threads=${THREADS:-4}
 mkdir -p "$views"
 
+# Write each level's netlist and estimated parasitics
 for level in tm_qsched tm_bufmgr tm_slice; do
     echo "cross_paths: writing the placed views of $level"
-    make --no-print-directory -C "$FLOW_HOME" -f "$FLOW_HOME/Makefile" \
-        REPO="$repo" WORK_HOME="$build/$level" DESIGN_CONFIG="$repo/flow/config/$level.mk" NUM_CORES=4 \
-        VIEW_DIR="$views" run RUN_SCRIPT="$repo/scripts/flow/write_placed_views.tcl" > "$views/$level.log" 2>&1
+    CROSS_DESIGN=$build/$level/results/asap7/$level/base/3_place.odb CROSS_VIEWS=$views \
+        openroad -exit -no_init -no_splash -threads "$threads" "$repo/scripts/flow/cross_paths.tcl" > "$views/$level.log" 2>&1
+    if [ $? -ne 0 ] || ! grep -q "^cross_paths: wrote" "$views/$level.log"; then
+        echo "cross_paths: FAIL no views of $level, see $views/$level.log"
+        exit 1
+    fi
 done
 
-echo "cross_paths: timing the slice flat"
-REPO=$repo VIEW_DIR=$views PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
-    sta -no_splash -exit -threads 4 "$repo/scripts/flow/cross_paths.tcl" > "$views/cross_paths.log" 2>&1
-grep '^cross_paths:' "$views/cross_paths.log"
+# Time the slice flat in func mode
+"$repo/scripts/flow/flat_timing.sh" --placed "$views" --out "$views" --modes func --threads "$threads"
