@@ -41,6 +41,8 @@ The layout figures come from run routing-2: the partitions were built with the f
 
 The drop at the top is computed by sign-off with each partition drawing the power of its own run, and the buffer manager's run gives 171.6 mW, 162.7 mW of it in its 24 register files (6.8 mW each from the platform's Liberty, against the specification's estimate of 1.6 mW). That is about 9.9 W/mm2 over the buffer manager, fed from bumps 40 um apart through M9 and M8 straps, and the drop reaches 11.6% at its centre. The grid above M6 has not been designed for that density yet.
 
+`make signoff` (scripts/signoff_all.sh) has not yet been run end to end from a clean checkout. The layouts above come from the stage runs of routing-2, and each sign-off run and own check was run on them one by one.
+
 Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
