@@ -53,6 +53,13 @@ module tm_bufmgr_bank
   localparam int LINK_MACROS = 4;
   localparam int FREE_MACROS = 2;
 
+  // Scan observation of the macro inputs: the data bits of one link
+  // entry and of each free-list slot, one mask bit of each entry or slot
+  localparam logic [63:0] LINK_DATA_OBSERVE = {38'd0, {26{1'b1}}};
+  localparam logic [63:0] LINK_MASK_OBSERVE = {31'd0, 1'b1, 31'd0, 1'b1};
+  localparam logic [63:0] FREE_DATA_OBSERVE = {9'd0, {10{1'b1}}, 5'd0, {10{1'b1}}, 5'd0, {10{1'b1}}, 5'd0, {10{1'b1}}};
+  localparam logic [63:0] FREE_MASK_OBSERVE = {18'd0, 1'b1, 14'd0, 1'b1, 14'd0, 1'b1, 14'd0, 1'b1};
+
   logic                          read_bank_hit;
   logic                          write_bank_hit;
   logic [LINK_MACROS-1:0]        link_read_enable;
@@ -101,7 +108,9 @@ module tm_bufmgr_bank
 
     tm_sram #(
       .WORDS(128),
-      .ADDRESS_WIDTH(7)
+      .ADDRESS_WIDTH(7),
+      .DATA_OBSERVE(LINK_DATA_OBSERVE),
+      .MASK_OBSERVE(LINK_MASK_OBSERVE)
     ) u_sram (
       .clk(clk),
       .rst_n(rst_n),
@@ -208,7 +217,9 @@ module tm_bufmgr_bank
 
     tm_sram #(
       .WORDS(128),
-      .ADDRESS_WIDTH(7)
+      .ADDRESS_WIDTH(7),
+      .DATA_OBSERVE(FREE_DATA_OBSERVE),
+      .MASK_OBSERVE(FREE_MASK_OBSERVE)
     ) u_sram (
       .clk(clk),
       .rst_n(rst_n),

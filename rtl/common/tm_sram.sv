@@ -1,7 +1,9 @@
 // Register-file macro with test mux and read register
 module tm_sram #(
   parameter int WORDS = 128,
-  parameter int ADDRESS_WIDTH = 7
+  parameter int ADDRESS_WIDTH = 7,
+  parameter logic [63:0] DATA_OBSERVE = '1,
+  parameter logic [63:0] MASK_OBSERVE = 64'd1
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -110,10 +112,13 @@ module tm_sram #(
     .gated_clk(observe_clk)
   );
 
+  // Each caller picks the data and mask bits to fold. A whole SEC-DED
+  // codeword, or a whole mask field of even width, has constant parity
+  // and would leave its flop untestable.
   always_ff @(posedge observe_clk) begin
     observe[0] <= ^{macro_read_enable, macro_read_address, macro_write_enable, macro_write_address};
-    observe[1] <= ^macro_write_data;
-    observe[2] <= ^macro_write_mask;
+    observe[1] <= ^(macro_write_data & DATA_OBSERVE);
+    observe[2] <= ^(macro_write_mask & MASK_OBSERVE);
   end
 
 endmodule

@@ -136,6 +136,11 @@ module tm_qsched
   logic                                          shaper_done;
   logic [31:0]                                   shaper_access_data;
 
+  // Scan observation of the macro masks: one bit of each field that the
+  // enqueue and shaper updates write alone
+  localparam logic [63:0] TAIL_MASK_OBSERVE = {19'd0, 1'b1, 31'd0, 1'b1, 11'd0, 1'b1};
+  localparam logic [63:0] SHAPER_MASK_OBSERVE = {7'd0, 1'b1, 7'd0, 1'b1, 11'd0, 1'b1, 35'd0, 1'b1};
+
   // memory ports
   logic                                          tail_read_enable;
   logic [5:0]                                    tail_read_address;
@@ -406,7 +411,8 @@ module tm_qsched
   // tail and drop-counter memory
   tm_sram #(
     .WORDS(64),
-    .ADDRESS_WIDTH(6)
+    .ADDRESS_WIDTH(6),
+    .MASK_OBSERVE(TAIL_MASK_OBSERVE)
   ) u_tail_sram (
     .clk(clk),
     .rst_n(rst_local_n),
@@ -450,7 +456,8 @@ module tm_qsched
   // shaper and deficit memory
   tm_sram #(
     .WORDS(64),
-    .ADDRESS_WIDTH(6)
+    .ADDRESS_WIDTH(6),
+    .MASK_OBSERVE(SHAPER_MASK_OBSERVE)
   ) u_shaper_sram (
     .clk(clk),
     .rst_n(rst_local_n),

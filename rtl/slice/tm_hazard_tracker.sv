@@ -59,11 +59,24 @@ module tm_hazard_tracker
     end
   end
 
+`ifndef SYNTHESIS
+  // Check one write a cycle only after a reset, because from a random
+  // start the schedulers' write registers hold any value until the
+  // pipelined reset reaches them.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((write_valid & (write_valid - 1'b1)) == '0);
     end
   end
+`endif
 
   // Entry 0 is the link write register to the buffer manager. Each write
   // stays six cycles, past the macro write of the read that could miss it.
