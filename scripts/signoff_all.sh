@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-7}
 failed=()
 started=$(date +%s)
 mkdir -p build/logs
@@ -22,15 +22,41 @@ record() {
   fi
 }
 
-# Build every level and the partitions' hand-off views
-step "flow: every level to GDS"
+# The two partitions build side by side, each on half of the cores
+step "flow: both partitions to GDS, with their hand-off views"
+make --no-print-directory -j2 build/flow/handoff/tm_qsched.done build/flow/handoff/tm_bufmgr.done \
+  FLOW_CORES=$cores > build/logs/flow_partitions.log 2>&1
+status=$?
+tail -3 build/logs/flow_partitions.log
+record flow_partitions $status
+if [ $status -ne 0 ]; then
+  echo "signoff_all: the partitions failed, so no level can be judged"
+  echo "signoff_all: 0 passed, ${#failed[@]} failed: ${failed[*]}"
+  exit 1
+fi
+
+# Sign the partitions off while the top is built on their views
+step "signoff run: tm_qsched and tm_bufmgr, beside the top's flow"
+for level in tm_qsched tm_bufmgr; do
+  signoff run signoff/$level.toml -j $(( cores / 2 )) --record > build/logs/signoff_$level.log 2>&1 &
+  eval "job_$level=\$!"
+done
+
+step "flow: tm_slice to GDS"
 make --no-print-directory flow-final FLOW_CORES=$cores > build/logs/flow_final.log 2>&1
 status=$?
 tail -3 build/logs/flow_final.log
-record flow $status
-if [ $status -ne 0 ]; then
-  echo "signoff_all: the flow failed, so no level can be judged"
-  echo "signoff_all: 0 passed, ${#failed[@]} failed: ${failed[*]}"
+record flow_top $status
+
+for level in tm_qsched tm_bufmgr; do
+  eval "wait \$job_$level"
+  status=$?
+  echo "signoff_all: $level: $(tail -1 build/logs/signoff_$level.log)"
+  record signoff_$level $status
+done
+if [ "${#failed[@]}" -ne 0 ] && [[ " ${failed[*]} " == *" flow_top "* ]]; then
+  echo "signoff_all: the top failed, so it cannot be judged"
+  echo "signoff_all: ${#failed[@]} failed: ${failed[*]}"
   exit 1
 fi
 
@@ -41,14 +67,16 @@ BUMP_DESIGN=build/flow/tm_slice/results/asap7/tm_slice/base/6_final.odb BUMP_OUT
 record bump_sources $?
 grep '^bump_sources:' build/logs/bump_sources.log
 
-# Sign-off of each level, partitions first
-for level in tm_qsched tm_bufmgr tm_slice; do
-  step "signoff run: $level"
-  signoff run signoff/$level.toml -j $cores --record > build/logs/signoff_$level.log 2>&1
-  status=$?
-  tail -1 build/logs/signoff_$level.log
-  record signoff_$level $status
-done
+# The top's drop analysis takes the partitions' power from their runs
+step "partition power with the register-file estimates"
+scripts/flow/partition_power.py build/signoff signoff/tm_slice.power.toml
+record partition_power $?
+
+step "signoff run: tm_slice"
+signoff run signoff/tm_slice.toml -j $(( cores * 2 )) --record > build/logs/signoff_tm_slice.log 2>&1
+status=$?
+tail -1 build/logs/signoff_tm_slice.log
+record signoff_tm_slice $status
 
 # Checks of the targets that the sign-off command does not measure
 for level in tm_qsched tm_bufmgr tm_slice; do

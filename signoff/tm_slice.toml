@@ -1,4 +1,4 @@
-include = ["signoff/tm_slice.limits.toml", "signoff/tm_slice.bumps.toml"]
+include = ["signoff/tm_slice.limits.toml", "signoff/tm_slice.bumps.toml", "signoff/tm_slice.power.toml"]
 design = "design.json"
 
 [files]

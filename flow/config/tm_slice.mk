@@ -31,6 +31,10 @@ export PARTITION_CHANNEL = 10.368
 # and the stock timing reports after global routing did not end there.
 export SKIP_REPORT_METRICS = 1
 
+# Hold at the ports came out up to 30 ps worse after routing than the
+# flow's estimate after the tree, so the top repairs with more margin.
+export HOLD_SLACK_MARGIN = 45
+
 # The top routes signals up to M7, which crosses the partitions
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(REPO)/flow/hooks/pdn_top.tcl
