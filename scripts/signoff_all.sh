@@ -24,7 +24,7 @@ record() {
 
 # The two partitions build side by side, each on half of the cores
 step "flow: both partitions to GDS, with their hand-off views"
-make --no-print-directory -j2 build/flow/handoff/tm_qsched.done build/flow/handoff/tm_bufmgr.done \
+make --no-print-directory -j2 "$PWD/build/flow/handoff/tm_qsched.done" "$PWD/build/flow/handoff/tm_bufmgr.done" \
   FLOW_CORES=$cores > build/logs/flow_partitions.log 2>&1
 status=$?
 tail -3 build/logs/flow_partitions.log
