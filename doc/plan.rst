@@ -253,7 +253,7 @@ After synthesis the project's own script replaces every flip-flop with its scan 
 
 A chain of 400 flip-flops loads in 4 us at the 100 MHz scan clock.
 
-In capture mode the read-data register of every macro keeps its shifted value, because ``test_mode`` holds its clock gate off. Macro outputs are thereby bypassed without a mux on the read path. The logic that drives the macro inputs is covered by the wrapper's three observation flip-flops. They capture the XOR of the macro's address and enable inputs, of its write data, and of its write mask, taken after the test mux, and they are clocked only in test mode. In the scan modes the test mux selects the functional inputs. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
+In capture mode the read-data register of every macro keeps its shifted value, because ``test_mode`` holds its clock gate off. Macro outputs are thereby bypassed without a mux on the read path. The logic that drives the macro inputs is covered by the wrapper's three observation flip-flops, taken after the test mux and clocked only in test mode. The first captures the XOR of the address and enable inputs. The other two capture the XOR of the write-data and write-mask bits that the wrapper's caller selects, because a whole SEC-DED codeword, a duplicated link entry or a mask field of even width has constant parity and would leave its flip-flop untestable. The link memories fold the data bits of one entry and mask bits 0 and 32, the free lists the data bits of each slot and the first mask bit of each slot, and the scheduler memories all data bits and the first mask bit of each field that an update writes alone. In the scan modes the test mux selects the functional inputs. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
 
 The chains are stitched after global placement in placement order, snaking east and west in rows of 10 um. A flop's scan input is timed in every mode in which the flop is clocked, so the flop before it must be clocked in those modes too. Each chain therefore starts with flops clocked in every mode and ends with flops of one stopped class only: the observation flip-flops (stopped in func and mbist) end the last chain, and the read-data registers (stopped in capture) end the chains before it. Every scan port has a buffer between it and the chain. The routed chains are listed in ``doc/test_maps.rst``, which ``scripts/scan/chain_map.tcl`` writes.
 
@@ -382,6 +382,11 @@ Timing targets
 Every mode is timed for setup at SS (0.63 V, 100 C) and for hold at SS and FF (0.77 V, 0 C). The clock uncertainty is 32 ps for setup and 8 ps for hold, and an OCV derate of 5% applies early and late on cells and nets. The macros, which have a typical view only, take a 10% derate, and their read data is then taken at 240 ps. The share of SLVT cells must stay at or below 28% of the cells at each level.
 
 The flow reads each level's SDC in a mode of its own, ``flow``. It is func with ``test_mode`` and ``scan_en`` timed as static inputs that arrive with the clock rather than held by case analysis, so that their nets are buffered, the observation flip-flops are clocked, and the scan paths of every mode get hold repair. Sign-off reads the same SDC in each of the four modes.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit b7831d6, after the last changes that the sign-off runs of the routed levels called for: the observation bits above, and a reset guard on a simulation assertion of the hazard tracker. A later RTL change needs a reason from a report, a review or a failing test, and is listed here with it.
 
 Queue count
 -----------

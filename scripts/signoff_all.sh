@@ -22,13 +22,23 @@ record() {
   fi
 }
 
-# The two partitions build side by side, each on half of the cores
+# The two partitions build side by side, each on its own cores. Each
+# runs in a make of its own, because the flow's stages may not run in
+# parallel within one make.
 step "flow: both partitions to GDS, with their hand-off views"
-make --no-print-directory -j2 "$PWD/build/flow/handoff/tm_qsched.done" "$PWD/build/flow/handoff/tm_bufmgr.done" \
-  FLOW_CORES=$cores > build/logs/flow_partitions.log 2>&1
-status=$?
-tail -3 build/logs/flow_partitions.log
-record flow_partitions $status
+for level in tm_qsched tm_bufmgr; do
+  make --no-print-directory "$PWD/build/flow/handoff/$level.done" FLOW_CORES=$cores \
+    > build/logs/flow_$level.log 2>&1 &
+  eval "flow_$level=\$!"
+done
+status=0
+for level in tm_qsched tm_bufmgr; do
+  eval "wait \$flow_$level"
+  level_status=$?
+  tail -3 build/logs/flow_$level.log
+  record flow_$level $level_status
+  [ $level_status -ne 0 ] && status=1
+done
 if [ $status -ne 0 ]; then
   echo "signoff_all: the partitions failed, so no level can be judged"
   echo "signoff_all: 0 passed, ${#failed[@]} failed: ${failed[*]}"
