@@ -4,20 +4,33 @@
 # 51 ohm/um.
 set_wire_rc -clock -layer M5
 
-# Take the register files off the clock before the tree, so the builder
-# does not put them on a macro tree of their own; post_cts.tcl puts
-# them back on the register tree.
-set ::macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+# Give each register file a clock buffer of its own at its clock pins
+# before the tree. The builder balances the buffer's input as it does a
+# clock gate's, and the register files arrive with the registers. A
+# buffer added after the tree on a leaf's input net arrived up to 90 ps
+# late, behind the long net and its slow edge.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set macro_buffers 0
+foreach inst [$block getInsts] {
     if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm rclk] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$macro_buffers"]
+    set net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend ::macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
         $iterm disconnect
+        $iterm connect $net
     }
+    set box [[$inst findITerm rclk] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
 }
-puts "cts: [llength $::macro_clock_pins] macro clock pins held off the tree"
+puts "cts: $macro_buffers register files clocked through a buffer of their own"
 
 # Release the clock gates and the clock mux, which the tree must reach
 set ::clock_cells_kept {}
