@@ -46,8 +46,13 @@ export PRE_RESIZE_TCL = $(REPO)/flow/hooks/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/hooks/post_place.tcl
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+
+# Sign-off of the routing-2 layouts read setup up to 7 ps and slew up to
+# 119 ps worse than the flow's repair targets, so the repairs aim past
+# the limits by that much.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
 
 # Clock tree
 export PRE_CTS_TCL = $(REPO)/flow/hooks/pre_cts.tcl
