@@ -315,7 +315,9 @@ Power grid
 
 Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds straps on M7, M8 and M9. Supply enters at flip-chip bumps on a 40 um pitch for each rail, with VDD and VSS offset by 20 um, and sign-off takes the footprint of each bump pad on the M9 straps as its feed points. The integration notes state this as an assumption.
 
-The macros are taken at 1.6 mW for a 128-word macro and 1.0 mW for a 64-word macro. The buffer manager's 24 macros draw 38.4 mW on 130 x 134 um, which is 2.2 W/mm2 from the macros alone, and this region sets the grid. A scheduler's two macros draw 2.0 mW on 50 x 134 um, 0.3 W/mm2.
+The macros are taken at 1.6 mW for a 128-word macro and 1.0 mW for a 64-word macro. The platform's Liberty gives about 6.8 mW and 6.2 mW on the bench's workload, and sign-off can only add to a macro's Liberty power. A partition's own drop is therefore judged with the Liberty figures. The top's drop is judged with each partition's power from its own run, with its register files at the estimates above (signoff/tm_slice.power.toml, written by ``scripts/flow/partition_power.py``). The buffer manager's 24 macros draw 38.4 mW on 130 x 134 um, which is 2.2 W/mm2 from the macros alone, and this region sets the grid. A scheduler's two macros draw 2.0 mW on 50 x 134 um, 0.3 W/mm2.
+
+The top's straps are sized by coverage, because M7, M8 and M9 have about the same sheet resistance as M5 and M6 (0.4 ohm a square in the sign-off extraction). M7 pairs of 0.544 um stand every 2.7 um, two over each partition strap pair, since the top routes almost no signal on M7. M8 carries two 1.8 um straps a rail every 20 um, and M9 three 1.8 um straps a rail under each bump column, 6 um apart. On the routing-2 floorplan with the partitions' own power, the first top grid (M7 pairs every 10.8 um, one 1.6 um strap a rail on M8 and M9) dropped 11.7% at the buffer manager in an OpenROAD analysis, and this grid 4.1%.
 
 The static drop limit of 3% is split as 2% for the top grid down to the partition supply pins and 1% inside a partition. The sign-off notes for ASAP7 give 2.7% at 1.6 W/mm2 with bumps 50 um apart per rail and one feed point a bump, and 1.3% with the pad footprint as feed points. Scaled to 2.2 W/mm2, point feeds would give 3.7%, which misses the top's share. Pad footprints give 1.8% at a 50 um pitch, and the 40 um pitch reduces the load per bump to 0.64 of that, which gives about 1.2% (estimate).
 

@@ -125,7 +125,7 @@ $(3)-clean:
 endef
 
 $(eval $(call flow_level,tm_qsched,qsched,qsched))
-$(eval $(call flow_level,tm_bufmgr,bufmgr,bufmgr))
+$(eval $(call flow_level,tm_bufmgr,bufmgr,bufmgr,$(FLOW_REPO)/flow/hooks/fastroute_bufmgr.tcl))
 
 # Hand-off views of each routed partition. Each corner's timing model is
 # written in a session of its own, because with several corners loaded

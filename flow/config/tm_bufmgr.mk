@@ -19,3 +19,4 @@ export DIE_AREA ?= 0 0 129.6 133.92
 export CORE_AREA ?= 1.08 1.08 128.52 132.84
 
 export PDN_TCL = $(REPO)/flow/hooks/pdn_partition.tcl
+export FASTROUTE_TCL = $(REPO)/flow/hooks/fastroute_bufmgr.tcl
