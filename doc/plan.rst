@@ -390,6 +390,14 @@ RTL freeze
 
 The RTL was frozen at commit b7831d6, after the last changes that the sign-off runs of the routed levels called for: the observation bits above, and a reset guard on a simulation assertion of the hazard tracker. A later RTL change needs a reason from a report, a review or a failing test, and is listed here with it.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The top's one-drop-a-cycle assertion waits for the first reset, as the hazard tracker's does.
+     - Gate-level sign-off runs of both partitions from a random start (seed 2) stopped at this assertion in the first cycles, before the pipelined reset reached the schedulers' drop registers (run routing-3). Simulation only; the netlist does not change.
+
 Queue count
 -----------
 

@@ -337,11 +337,24 @@ module tm_slice
     end
   end
 
+`ifndef SYNTHESIS
+  // Check one drop a cycle only after a reset, because from a random
+  // start the schedulers' drop registers hold any value until the
+  // pipelined reset reaches them.
+  logic drop_reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && drop_reset_seen) begin
       assert ((drop_valid_port & (drop_valid_port - 1'b1)) == '0);
     end
   end
+`endif
 
   // register drops and the free count
   always_ff @(posedge core_clk) begin
