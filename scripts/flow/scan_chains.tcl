@@ -44,6 +44,13 @@ proc scan_clock_class {inst} {
     return free
 }
 
+# Name stem of a scan port's buffer. Sign-off's power analysis did not
+# find an instance named with the port's brackets (scan_out[7]_buffer)
+# in its own extraction, so the bit index becomes a plain suffix.
+proc scan_port_stem {port} {
+    return [string map {[ _ ] {}} [$port getName]]
+}
+
 # The net that a chain starts from: the output of the scan_in port's
 # buffer, which is added where placement did not add one.
 proc scan_port_input {block port} {
@@ -54,8 +61,9 @@ proc scan_port_input {block port} {
             return [[$inst findITerm Y] getNet]
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$port getName]_buffer"]
-    set buffered [odb::dbNet_create $block "[$port getName]_buffered"]
+    set stem [scan_port_stem $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${stem}_buffer"]
+    set buffered [odb::dbNet_create $block "${stem}_buffered"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
     scan_place_at_port $buffer $port
@@ -74,9 +82,10 @@ proc scan_port_output {block port last} {
         }
     }
     if {$buffer eq "NULL"} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$port getName]_buffer"]
+        set stem [scan_port_stem $port]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${stem}_buffer"]
         set old $net
-        set net [odb::dbNet_create $block "[$port getName]_buffered"]
+        set net [odb::dbNet_create $block "${stem}_buffered"]
         $port connect $net
         [$buffer findITerm Y] connect $net
         scan_place_at_port $buffer $port

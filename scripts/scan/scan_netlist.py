@@ -24,6 +24,33 @@ OBSERVED_PINS = {
 }
 
 
+def bit_mask(bits):
+    return sum(1 << bit for bit in bits)
+
+
+# Write-data and write-mask bits that each memory wrapper folds into its
+# observation flops 1 and 2, as its caller sets DATA_OBSERVE and
+# MASK_OBSERVE in rtl/bufmgr/tm_bufmgr_bank.sv and rtl/qsched/tm_qsched.sv
+ALL_BITS = (1 << 64) - 1
+OBSERVED_BITS = [
+    (r'(^|\.)g_link\[\d+\]\.u_sram\.', bit_mask(range(26)), bit_mask([0, 32])),
+    (r'(^|\.)g_free\[\d+\]\.u_sram\.',
+     bit_mask([slot * 15 + bit for slot in range(4) for bit in range(10)]), bit_mask([0, 15, 30, 45])),
+    (r'(^|\.)u_tail_sram\.', ALL_BITS, bit_mask([0, 12, 44])),
+    (r'(^|\.)u_shaper_sram\.', ALL_BITS, bit_mask([0, 36, 48, 56])),
+]
+
+
+def observed_bits(flop, index):
+    """Mask of the bus bits that observation flop index folds, or None."""
+    if index == 0:
+        return None
+    for pattern, data, mask in OBSERVED_BITS:
+        if re.search(pattern, flop.split('/')[-1]):
+            return data if index == 1 else mask
+    raise ValueError(f'{flop}: no folded bits known for this memory wrapper')
+
+
 def is_scan_flop(master):
     return master.startswith('SDF')
 
@@ -555,7 +582,11 @@ def write_bench(modules, level, chain_map, directory):
             handle.write("  assign observed = 1'b0;\n")
         for number, (flop, (macro, index)) in enumerate(observes):
             pins = ', '.join(f'{reference(macro)}.{pin}' for pin in OBSERVED_PINS[index])
-            handle.write(f'  assign observed[{number}] = ^{{{pins}}};\n')
+            bits = observed_bits(flop, index)
+            if bits is None:
+                handle.write(f'  assign observed[{number}] = ^{{{pins}}};\n')
+            else:
+                handle.write(f"  assign observed[{number}] = ^({pins} & 64'h{bits:016x});\n")
         handle.write('\nendmodule\n')
 
     # Write the chain tables for the bench
