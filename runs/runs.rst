@@ -132,5 +132,32 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 0
      - 0
      - 1,287.5 cells, five partitions
+   * - routing-3
+     - tm_qsched
+     - GDS, ECO, from a clean checkout
+     - +2.3
+     - 0
+     - -31.8
+     - 0
+     - 0
+     - 4,556.2 cells, 468.2 macros
+   * - routing-3
+     - tm_bufmgr
+     - GDS, ECO, from a clean checkout
+     - -6.3
+     - -15.7
+     - -49.2
+     - 0
+     - 0
+     - 3,108.7 cells, 6,741.5 macros
+   * - routing-3
+     - tm_slice
+     - GDS, ECO, from a clean checkout
+     - +4.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,583.7 cells, five partitions
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.

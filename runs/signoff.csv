@@ -3,47 +3,44 @@ tm_bufmgr,bench_bist_cycles,1293
 tm_bufmgr,bench_dequeue_per_kcycle,1000
 tm_bufmgr,bench_enqueue_per_kcycle,1000
 tm_bufmgr,bench_single_queue_interval,5
-tm_bufmgr,cell_area_um2,3073.65
+tm_bufmgr,cell_area_um2,3108.73
 tm_bufmgr,core_area_um2,16791.5
 tm_bufmgr,die_area_um2,17356
 tm_bufmgr,excepted_endpoints,0
 tm_bufmgr,exceptions,9
-tm_bufmgr,hold_slack_ns,0.00219
+tm_bufmgr,hold_slack_ns,-0.049155
 tm_bufmgr,period_ns,1.06667
-tm_bufmgr,power_mw,171.624
-tm_bufmgr,setup_slack_ns,0.000777
-tm_bufmgr,synth_cells,18126
-tm_bufmgr,timed_endpoints,32614
-tm_bufmgr,wire_length_um,243988
+tm_bufmgr,setup_slack_ns,-0.006311
+tm_bufmgr,synth_cells,18036
+tm_bufmgr,timed_endpoints,32742
+tm_bufmgr,wire_length_um,239096
 tm_qsched,bench_bist_cycles,1293
 tm_qsched,bench_dequeue_per_kcycle,1000
 tm_qsched,bench_enqueue_per_kcycle,1000
 tm_qsched,bench_single_queue_interval,5
-tm_qsched,cell_area_um2,4609.02
+tm_qsched,cell_area_um2,4556.16
 tm_qsched,core_area_um2,8139.61
 tm_qsched,die_area_um2,8562.31
 tm_qsched,excepted_endpoints,0
 tm_qsched,exceptions,9
-tm_qsched,hold_slack_ns,0.004304
+tm_qsched,hold_slack_ns,-0.031758
 tm_qsched,period_ns,1.06667
-tm_qsched,power_mw,23.2067
-tm_qsched,setup_slack_ns,-0.00727
-tm_qsched,synth_cells,32391
-tm_qsched,timed_endpoints,31499
-tm_qsched,wire_length_um,232717
+tm_qsched,setup_slack_ns,0.002295
+tm_qsched,synth_cells,31843
+tm_qsched,timed_endpoints,31507
+tm_qsched,wire_length_um,223035
 tm_slice,bench_bist_cycles,1293
 tm_slice,bench_dequeue_per_kcycle,1000
 tm_slice,bench_enqueue_per_kcycle,1000
 tm_slice,bench_single_queue_interval,5
-tm_slice,cell_area_um2,1287.53
+tm_slice,cell_area_um2,1583.69
 tm_slice,core_area_um2,79002.8
 tm_slice,die_area_um2,80335.1
 tm_slice,excepted_endpoints,0
 tm_slice,exceptions,9
-tm_slice,hold_slack_ns,-0.014709
+tm_slice,hold_slack_ns,0.009611
 tm_slice,period_ns,1.06667
-tm_slice,power_mw,270.324
-tm_slice,setup_slack_ns,0.020231
-tm_slice,synth_cells,7387
+tm_slice,setup_slack_ns,0.003958
+tm_slice,synth_cells,7343
 tm_slice,timed_endpoints,14616
-tm_slice,wire_length_um,207134
+tm_slice,wire_length_um,211235
