@@ -143,5 +143,5 @@ The Murphi models found no fault in the queue protocol as specified. Their varia
    * - B5
      - Minor
      - The observation flops of each memory wrapper capture the parity of the macro inputs. The link-memory write data is the entry twice and each write-mask field has an even number of equal bits, so those parities are constant, synthesis removes the flops (40 of 72 remain in the buffer manager, 4 of 6 in a scheduler), and scan cannot see the logic in front of those macro inputs.
-     - Each caller names the write-data and write-mask bits that its wrapper folds: the data bits of one link entry or of each free-list slot, and one mask bit of each entry, slot or field. No observation bit is constant any more in a generic synthesis of either partition.
-     - Scan capture simulation (scripts/scan/scan_sim.sh), which checks every observation flop of the routed netlists
+     - Each caller names the write-data and write-mask bits that its wrapper folds: the data bits of one link entry or of each free-list slot, and one mask bit of each entry, slot or field. The flow's synthesis keeps all 72 observation flops of the buffer manager and all 6 of a scheduler (run routing-3), against 40 and 4 before.
+     - Scan capture simulation (scripts/scan/scan_sim.sh), in which every observation flop of the routing-3 netlists matches its macro inputs

@@ -1,7 +1,7 @@
 Routing 3: make signoff from a clean checkout
 ============================================
 
-``make signoff`` rebuilt every level from a clean clone of commit 1e3fa99 with an empty build folder, at seven threads a level: both partitions side by side from synthesis to GDS and their views, the top on those views, ``signoff run`` on each level (the partitions beside the top's flow) and the project's own checks. It took about two hours from synthesis to the last check. It is the first build of the frozen RTL, with the observation bits of design review B5.
+``make signoff`` rebuilt every level from a clean clone of commit 1e3fa99 with an empty build folder, at seven threads a level: both partitions side by side from synthesis to GDS and their views, the top on those views, ``signoff run`` on each level (the partitions beside the top's flow) and the project's own checks. It took about two and a half hours from synthesis to the last check. It is the first build of the frozen RTL, with the observation bits of design review B5.
 
 Two starts were stopped before this one. A single make with ``-j2`` stopped in the floorplan of both partitions with ``No rule to make target .../2_1_floorplan.sdc``, because the flow's stages may not run in parallel within one make, so each partition now builds in a make of its own. A second start was stopped after the repository was updated in the clone while the buffer manager's clock tree was running: it had the old pre-tree hook and the new post-tree hook, which left its register files unclocked. The run below started again from synthesis.
 
@@ -54,7 +54,7 @@ All four modes, SS, TT and FF, extracted parasitics:
      - none
      - 14 pins, worst 358 ps
    * - Power, static drop, parasitics
-     - not measured (sign-off fault, below)
+     - not measured (see below)
      - not measured
      - not measured
    * - DRC, LVS, routing, equivalence, crossings
@@ -72,7 +72,7 @@ All four modes, SS, TT and FF, extracted parasitics:
 
 The register-file clock buffers closed the buffer manager's port skew (83 ps to 49.8 ps) and cut its clock skew from 149 ps to 84 ps. Its slew misses and the scheduler's setup miss on the grant pins are gone. The top meets setup and hold in every mode.
 
-Sign-off could not measure power, static drop or parasitics at any level. Its power check stopped with ``the parasitics do not fit the layout (instance scan_out\[7\]_buffer:A not found)``, and its parasitics check found 64, 48 and 32 nets with no or partial parasitics, which are exactly the nets of the scan-port buffers. Those buffers were named after their port, brackets included (``scan_out[7]_buffer``), and sign-off's power analysis did not find them in its own extraction. The stitching script names them with a plain suffix since (``scan_out_7_buffer``), which no layout has yet. The top's drop could therefore not be judged either, and ``scripts/flow/partition_power.py`` had no partition power to write.
+Sign-off could not measure power, static drop or parasitics at any level. Its power check stopped with ``the parasitics do not fit the layout (instance scan_out\[7\]_buffer:A not found)``, and its parasitics check found 64, 48 and 32 nets with no or partial parasitics, which are exactly the nets of the scan-port buffers. Those buffers were named after their port, brackets included (``scan_out[7]_buffer``), and their nets did not come back from the extraction's SPEF, in sign-off's extraction and in the flow's own alike (``scripts/flow/clock_report.sh`` found 65 and 89 driven nets without parasitics in the partitions). The stitching script names them with a plain suffix since (``scan_out_7_buffer``), which no layout has yet. The top's drop could therefore not be judged either, and ``scripts/flow/partition_power.py`` had no partition power to write.
 
 The gate-level runs of both partitions stopped from a random start (seed 2) at the top's one-drop-a-cycle assertion (``tm_slice.sv:342: Assertion failed``), which fired before the pipelined reset reached the schedulers' drop registers, as the hazard tracker's had in routing 2. The assertion now waits for the first reset (an RTL change after the freeze, listed in the plan).
 
