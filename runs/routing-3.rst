@@ -81,7 +81,7 @@ Hold
 
 Both partitions left detailed routing with hold misses that global routing had met with 15 ps to spare. They are all on scan inputs: from a scan_in port through its buffer to the first flop of a chain, and in the buffer manager also between chain neighbours, where the capturing flop is a read-data register behind its clock gate. The gated read-data trees come out later after routing than in the estimate that the tree and the repairs use.
 
-A hold ECO on the routed database was then tried on the buffer manager of this run, outside the flow: a buffer in front of each endpoint under 10 ps (20 buffers for 8 endpoints), legalization of the new buffers alone, incremental global routing and detailed routing. Detailed routing stopped three times with ``[ERROR DRT-1231] Pin g_bank\[0\].u_bank.u_free_list.line_entry\[34\]$_SDFFE_PN0P_/SE does not have access point``, on a net that the ECO had not touched: at two threads after 35 minutes, again after the wires of the 2,830 nets with a pin without a preferred access point were taken off, and again with the guides of every unchanged net taken off, where 334 violations were left after two passes. The ECO is therefore not part of the flow yet. Its next form must find out what takes that pin's access (a new buffer beside the flop, or the scan-enable net's wires) before the router starts.
+A hold ECO on the routed database was then tried on the buffer manager of this run, outside the flow: a buffer in front of each endpoint under 10 ps (20 buffers for 8 endpoints), legalization of the new buffers alone, incremental global routing and detailed routing. Detailed routing stopped three times with ``[ERROR DRT-1231] Pin g_bank\[0\].u_bank.u_free_list.line_entry\[34\]$_SDFFE_PN0P_/SE does not have access point``, on a net that the ECO had not touched: at two threads after 35 minutes, again after the wires of the 2,830 nets with a pin without a preferred access point were taken off, and again with the guides of every unchanged net taken off, where 334 violations were left after two passes. The nearest new buffer stands eight rows from that flop, so the new cells do not block the pin. The router's access analysis, run on the routed block with its wires in place, finds none of the pin's access points free, and it checks every pin, touched or not. The ECO is therefore not part of the flow yet, and its next form must give the router the pin access of the original routing.
 
 Own checks
 ----------
