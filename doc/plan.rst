@@ -370,9 +370,9 @@ Partition outputs are registered, and all other partition inputs go to registers
      - 35% (373 ps)
      - ``tm_bufmgr`` 65% (693 ps)
    * - Return register through the hazard tracker to the head flops and candidate register
-     - ``tm_bufmgr`` 20% (213 ps)
+     - ``tm_bufmgr`` 18% (192 ps)
      - 30% (320 ps)
-     - ``tm_qsched`` 50% (533 ps)
+     - ``tm_qsched`` 52% (555 ps)
 
 The shares are derived from the routed levels of run routing-3 (commit 1e3fa99), linked flat with their extracted parasitics and timed at SS in func mode by scripts/flow/budget_segments.tcl. For each boundary pin of a path, the worst setup path through that pin is split where it changes level. A level's segment runs from the launching clock pin, or from the first cell of that level, to the last cell of that level. The capturing level's segment includes the setup time, and the wire between two levels is counted to the top. The clock arrival difference and the 32 ps uncertainty are kept out of the segments. The table gives the longest segment of each level over all pins of a path.
 
@@ -428,7 +428,7 @@ The shares are derived from the routed levels of run routing-3 (commit 1e3fa99),
      - 466 (43.7%)
      - 82.6
 
-The scheduler's candidate segment reaches 219 ps at ``u_qsched3``, which 15% of the period would not cover, so the scheduler keeps 25% and the top 75%. The top's candidate segment from ``u_qsched0`` is 811 ps, 11 ps over its share. That path misses flat by 21.2 ps because the candidate registers of ``u_qsched0`` are clocked 137 ps after the top's grant registers, and no split of the period between the levels mends that. The buffer manager's return segment is 120 ps for every copy, which fits 20% but not 10%. The head's top segment is at most 291 ps and the scheduler's at most 466 ps. The remaining 80% is split as 30% (320 ps) and 50% (533 ps), which sign-off's port budget for the head inputs also requires. Placement trials of the present outline missed the scheduler's 50% by up to 48 ps. The link read needs at most 284 ps at the top and 609 ps in the buffer manager, within 35% and 65%.
+The scheduler's candidate segment reaches 219 ps at ``u_qsched3``, which 15% of the period would not cover, so the scheduler keeps 25% and the top 75%. The top's candidate segment from ``u_qsched0`` is 811 ps, 11 ps over its share. That path misses flat by 21.2 ps because the candidate registers of ``u_qsched0`` are clocked 137 ps after the top's grant registers, and no split of the period between the levels mends that. The buffer manager's return segment is 120 ps for every copy, which fits 18% (192 ps) but not 10%. The head's top segment is at most 291 ps, which fits 30% (320 ps). Placement trials of the present outline missed the scheduler's 50% by up to 48 ps, and with 52% the first attempt of run routing-4 met setup after the tree, so the scheduler takes 52% (555 ps) and the buffer manager gives up the 2%. The port budgets in the sign-off configurations of both partitions follow the same split (48% outside on ``head_*``, 82% on ``return_*``). The link read needs at most 284 ps at the top and 609 ps in the buffer manager, within 35% and 65%.
 
 .. list-table:: Limits
    :header-rows: 1

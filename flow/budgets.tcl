@@ -19,12 +19,13 @@ set budget_default_input 0.50
 #
 #   candidate:  tm_qsched cand_* 0.25 | top port selector and grant register 0.75
 #   link read:  top grant register 0.35 | tm_bufmgr decode, test mux, macro address 0.65
-#   head:       tm_bufmgr return_* 0.20 | top hazard tracker 0.30 | tm_qsched head_* 0.50
+#   head:       tm_bufmgr return_* 0.18 | top hazard tracker 0.30 | tm_qsched head_* 0.52
 #
 # The shares follow the segments measured flat at SS on the routed levels
 # of run routing-3. The scheduler's candidate segment reaches 219 ps (21%)
-# at u_qsched3 and the buffer manager's return segment 120 ps (11%), so
-# neither source fits a smaller share. The top's candidate segment from
+# at u_qsched3, so it keeps 25%. The buffer manager's return segment is
+# 120 ps (11%), so it gives 2% of its share to the scheduler's head
+# inputs, whose logic spreads further in the narrower outline. The top's candidate segment from
 # u_qsched0 is 811 ps, 11 ps over its 75%. That path's flat miss comes
 # from the clock arrivals, which moving the split would not mend.
 #
@@ -40,14 +41,14 @@ set budget_default_input 0.50
 set budget_ports {
     tm_qsched {
         output cand_*   0.75
-        input  head_*   0.50
+        input  head_*   0.48
         input  grant_*  0.30
         output ready    0.70
         output scan_out* 0.55
     }
     tm_bufmgr {
         input  link_read_* 0.35
-        output return_*    0.80
+        output return_*    0.82
         input  alloc_*     0.35
         output scan_out*   0.55
     }

@@ -30,7 +30,7 @@ input_pct = [0, 35]
 
 [[timing.port]]
 name = ["return_*"]
-output_pct = [0, 80]
+output_pct = [0, 82]
 
 [[timing.port]]
 name = ["alloc_*"]

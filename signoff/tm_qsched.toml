@@ -34,7 +34,7 @@ output_pct = [0, 70]
 
 [[timing.port]]
 name = ["head_*"]
-input_pct = [0, 50]
+input_pct = [0, 48]
 
 [[timing.port]]
 name = ["grant_*"]
