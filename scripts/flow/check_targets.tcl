@@ -102,8 +102,10 @@ if {$counted < 3} {
     }
 }
 
-# Static drop from each level's sign-off report. A partition's drop adds
-# to the top's, because the top grid feeds the partition's pins.
+# Static drop of each rail from each level's sign-off report. A
+# partition's drop adds to the top's on the same rail, because the top
+# grid feeds the partition's pins. The top's worst point on a rail stands
+# for its drop at the partition's pins, which can only be smaller.
 foreach level {tm_qsched tm_bufmgr tm_slice} {
     set report $::env(TARGETS_REPORT_$level)
     if {![file exists $report]} {
@@ -117,25 +119,47 @@ foreach level {tm_qsched tm_bufmgr tm_slice} {
         fail "$level: $report is not JSON: $content"
         continue
     }
-    if {![dict exists $content figures ir_drop_pct] || ![string is double -strict [dict get $content figures ir_drop_pct]]} {
-        fail "$level: $report has no figure ir_drop_pct"
+    if {![dict exists $content checks ir items]} {
+        fail "$level: $report has no drop items (checks ir items)"
         continue
     }
-    set drop($level) [dict get $content figures ir_drop_pct]
     set verdict [expr {[dict exists $content verdict] ? [dict get $content verdict] : "none"}]
-    puts [format "check_targets: %s drop %.2f%% from %s (verdict %s)" $level $drop($level) $report $verdict]
+    set rails($level) {}
+    foreach item [dict get $content checks ir items] {
+        set name [dict get $item name]
+        if {![string match drop/* $name]} {
+            continue
+        }
+        set rail [string range $name 5 end]
+        if {![regexp {^\s*([0-9.eE+-]+) %} [dict get $item text] -> value] || ![string is double -strict $value]} {
+            fail "$level: $rail drop not read from \"[dict get $item text]\""
+            continue
+        }
+        set drop($level,$rail) $value
+        lappend rails($level) $rail
+        puts [format "check_targets: %s %s drop %.2f%% from %s (verdict %s)" $level $rail $value $report $verdict]
+    }
+    if {$rails($level) eq {}} {
+        fail "$level: $report gives no drop of any rail"
+    }
 }
 foreach level {tm_qsched tm_bufmgr} {
-    if {![info exists drop($level)] || ![info exists drop(tm_slice)]} {
-        fail "$level: drop budget not checked, a figure is missing"
+    if {![info exists rails($level)] || ![info exists rails(tm_slice)]} {
+        fail "$level: drop budget not checked, a report is missing"
         continue
     }
-    set sum [expr {$drop($level) + $drop(tm_slice)}]
-    set line [format "%s drop %.2f%% + tm_slice %.2f%% = %.2f%%, limit %.0f%%" $level $drop($level) $drop(tm_slice) $sum $drop_limit]
-    if {$sum > $drop_limit} {
-        fail $line
-    } else {
-        pass $line
+    foreach rail $rails($level) {
+        if {![info exists drop(tm_slice,$rail)]} {
+            fail "$level: $rail drop budget not checked, tm_slice gives no $rail drop"
+            continue
+        }
+        set sum [expr {$drop($level,$rail) + $drop(tm_slice,$rail)}]
+        set line [format "%s %s drop %.2f%% + tm_slice %.2f%% = %.2f%%, limit %.0f%%" $level $rail $drop($level,$rail) $drop(tm_slice,$rail) $sum $drop_limit]
+        if {$sum > $drop_limit} {
+            fail $line
+        } else {
+            pass $line
+        }
     }
 }
 
