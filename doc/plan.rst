@@ -323,7 +323,9 @@ Partitions route on M1 to M6. The top routes signals on M1 to M7 and crosses a p
 Power grid
 ----------
 
-Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds straps on M7, M8 and M9. Supply enters at flip-chip bumps on a 40 um pitch for each rail, with VDD and VSS offset by 20 um, and sign-off takes the footprint of each bump pad on the M9 straps as its feed points. The integration notes state this as an assumption.
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds straps on M7, M8 and M9.
+
+Inside a partition the M6 straps run east to west every 5.4 um and the M5 pairs north to south every 2.7 um. The rails reach the grid only where an M5 pair crosses them, so the M5 pitch sets how far a cell in a channel between two macro columns is from its feed. With M5 pairs every 5.4 um, the 9 um channel between the buffer manager's bank columns had one VDD pair, and a clock buffer 4.2 um from it dropped 10.6 mV (1.52%) in sign-off's analysis of the routed buffer manager of the first attempt at run routing-4. The same placement with the pairs every 2.7 um dropped 5.2 mV (0.74%) in the same analysis, run on a copy of the database with the grid rebuilt. Supply enters at flip-chip bumps on a 40 um pitch for each rail, with VDD and VSS offset by 20 um, and sign-off takes the footprint of each bump pad on the M9 straps as its feed points. The integration notes state this as an assumption.
 
 The macros are taken at 1.6 mW for a 128-word macro and 1.0 mW for a 64-word macro. The platform's Liberty gives about 6.8 mW and 6.2 mW on the bench's workload, and sign-off can only add to a macro's Liberty power. A partition's own drop is therefore judged with the Liberty figures. The top's drop is judged with each partition's power from its own run, with its register files at the estimates above (signoff/tm_slice.power.toml, written by ``scripts/flow/partition_power.py``). The buffer manager's 24 macros draw 38.4 mW at the estimates. On the macro region of the present outline (four stripes of two columns, 120.4 x 100.8 um) that is 3.2 W/mm2 from the macros alone, and this region sets the grid. A scheduler's two macros draw 2.0 mW on its north end (54.9 x 30 um), 1.2 W/mm2.
 
