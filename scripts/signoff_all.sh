@@ -129,6 +129,13 @@ scripts/flow/clock_report.sh build/flow > build/logs/clock_report.log 2>&1
 record clock_report $?
 grep '^clock_report:' build/logs/clock_report.log | tail -12
 
+for level in tm_qsched tm_bufmgr; do
+  step "clock tree shift from the estimate to the routed result: $level"
+  scripts/flow/tree_shift.sh build/flow $level --out build/tree_shift/$level > build/logs/tree_shift_$level.log 2>&1
+  record tree_shift_$level $?
+  grep -E '^tree_shift: .*(headline|FAIL|PASS)' build/logs/tree_shift_$level.log | tail -4
+done
+
 step "SLVT share, utilization and the shared drop budget"
 scripts/flow/check_targets.sh build/flow build/signoff > build/logs/check_targets.log 2>&1
 record check_targets $?
