@@ -10,7 +10,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 # A row cut by a macro's halo can keep a sliver at the core edge (0.36 um
 # east of a scheduler's east register file) that holds only its end cap
 # and fill. No strap reaches its rails, so the drop analysis stops on
-# the unconnected cells (PSM-0069). Such rows hold no logic and go.
+# the unconnected cells and rails (PSM-0069). Such rows hold no logic
+# and go with their rails.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slivers {}
@@ -33,7 +34,26 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Remove the rail pieces and rail vias over the slivers, which no strap reaches
+set rails 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach row $slivers {
+                set area [$row getBBox]
+                if {[$box getDX] < 2 * $dbu && [$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] &&
+                    $middle >= [$area yMin] && $middle <= [$area yMax]} {
+                    odb::dbSBox_destroy $box
+                    incr rails
+                    break
+                }
+            }
+        }
+    }
+}
 foreach row $slivers {
     odb::dbRow_destroy $row
 }
-puts "final: [llength $slivers] row slivers under 2 um removed with their $removed end caps and fill cells"
+puts "final: [llength $slivers] row slivers under 2 um removed with their $removed end caps and fill cells and $rails rail pieces"
