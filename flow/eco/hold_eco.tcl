@@ -20,6 +20,8 @@ set spef_before $::env(RESULTS_DIR)/5_5_hold_eco.spef
 set spef_after $::env(RESULTS_DIR)/5_5_hold_eco_after.spef
 set figures_after $::env(RESULTS_DIR)/5_5_hold_eco_after.txt
 set eco_db $::env(RESULTS_DIR)/5_5_hold_eco.odb
+set unrouted_db $::env(RESULTS_DIR)/5_5_hold_eco_unrouted.odb
+set rip_file $::env(RESULTS_DIR)/5_5_hold_eco_rip.txt
 
 # Extract the block and write SPEF that the timer can read back. The
 # writer escapes the brackets of instance names that carry them literally
@@ -104,12 +106,21 @@ proc eco_parasitics {spef} {
 # Worst setup, hold at each corner, and slew against the library limit
 proc eco_figures {} {
     set figures [dict create setup [sta::worst_slack -max]]
+    # Hold at an output port is left to the level above, whose timing
+    # sees the real load, so only endpoints inside the block count.
     foreach corner $::env(CORNERS) {
-        set path_end [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
-        if {$path_end eq ""} {
-            error "hold_eco: no hold path at corner $corner"
+        set worst ""
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                -endpoint_path_count 1 -sort_by_slack] {
+            if {[string first / [get_full_name [$path_end pin]]] >= 0} {
+                set worst [$path_end slack]
+                break
+            }
         }
-        dict set figures hold_$corner [expr {[$path_end slack] * 1e12}]
+        if {$worst eq ""} {
+            error "hold_eco: no hold path inside the block at corner $corner"
+        }
+        dict set figures hold_$corner [expr {$worst * 1e12}]
     }
     dict set figures slew_slack [sta::max_slew_check_slack]
     dict set figures slew_limit [sta::max_slew_check_limit]
@@ -195,6 +206,76 @@ if {$step eq "extract"} {
     exit
 }
 
+# Route the repaired block, with the wires of blocked pins' nets taken off
+if {$step eq "route"} {
+    load_design [file tail $unrouted_db] 5_route.sdc
+    set block [ord::get_db_block]
+    set in [open $rip_file]
+    set rip [split [string trim [read $in]] \n]
+    close $in
+    if {[llength $rip]} {
+        if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+            source $::env(FASTROUTE_TCL)
+        }
+        global_route -start_incremental
+        foreach name $rip {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "hold_eco: net $name not found"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        puts "hold_eco: wires of [llength $rip] nets with blocked pins taken off"
+    }
+
+    # Take the clock tree's non-default rule off every net that keeps its
+    # wires while the router runs, and put it back afterwards. Read back from
+    # the database, the tree's tapered pin connections break the rule's
+    # double spacing to the rails (328 markers on the routing-3 buffer
+    # manager, none in the flow's own route), and the repair passes that
+    # follow stop on a wire split over a pin (DRT-1231).
+    set rules [dict create]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set rules [$net getName] $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "hold_eco: non-default rule held back from [dict size $rules] routed nets"
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_hold_eco_drc.rpt -verbose 1]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    if {[catch {detailed_route {*}$route_args} message]} {
+        error "hold_eco: detailed routing stopped: $message"
+    }
+    set violations [detailed_route_num_drvs]
+
+    dict for {name rule} $rules {
+        [$block findNet $name] setNonDefaultRule $rule
+    }
+    if {$violations} {
+        error "hold_eco: detailed routing left $violations violations, see 5_5_hold_eco_drc.rpt"
+    }
+    puts "hold_eco: detailed routing clean"
+
+    # Fill and supplies, as the flow left them
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $eco_db
+    exit
+}
+
 # Time the repaired block on its own extraction, as the block was timed
 # before the repair
 if {$step eq "check"} {
@@ -270,6 +351,13 @@ foreach pin $slew_pins {
     dict lappend slew_nets [get_full_name $net] $pin
 }
 dict for {net_name pins} $slew_nets {
+    # A buffer on a clock net delays every register behind it, which cost
+    # 49 ps of setup on the buffer manager, so clock nets are left to the
+    # tree's own repair.
+    if {[[sta::sta_to_db_net [get_nets $net_name]] getSigType] eq "CLOCK"} {
+        puts "hold_eco: $net_name is a clock net, [llength $pins] slow pins left as they are"
+        continue
+    }
     set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction==output"] 0]
     if {$driver ne ""} {
         set inst [[sta::sta_to_db_pin $driver] getInst]
@@ -349,48 +437,55 @@ foreach net $changed_nets {
 puts "hold_eco: [llength $changed_nets] nets to route"
 global_route -end_incremental
 
-# Take the clock tree's non-default rule off every net that keeps its
-# wires while the router runs, and put it back afterwards. Read back from
-# the database, the tree's tapered pin connections break the rule's
-# double spacing to the rails (328 markers on the routing-3 buffer
-# manager, none in the flow's own route), and the repair passes that
-# follow stop on a wire split over a pin (DRT-1231).
-set rules [dict create]
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-        dict set rules [$net getName] $rule
-        $net setNonDefaultRule NULL
+file delete -force $eco_db
+write_db $unrouted_db
+
+# Route in sessions of their own. Detailed routing can stop with DRT-1231
+# on a pin that the repair never touched, whose access points the wires
+# around it have taken. The next session takes the wires of that pin's
+# net off as well, and routes them again.
+set rip {}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set out [open $rip_file w]
+    puts $out [join $rip \n]
+    close $out
+    set log $::env(LOG_DIR)/5_5_hold_eco_route_$attempt.log
+    puts "hold_eco: route session $attempt, [llength $rip] nets of blocked pins taken off, log in [file tail $log]"
+    set ::env(ECO_STEP) route
+    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash \
+        [info script] > $log 2>@1} message]
+    set in [open $log]
+    set text [read $in]
+    close $in
+    foreach line [split $text \n] {
+        if {[regexp {^(hold_eco:|\[ERROR|Error:)} $line]} {
+            puts $line
+        }
     }
-}
-puts "hold_eco: non-default rule held back from [dict size $rules] routed nets"
+    if {!$failed && [file exists $eco_db]} break
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_hold_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {[catch {detailed_route {*}$route_args} message]} {
-    error "hold_eco: detailed routing stopped: $message"
+    set blocked {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "hold_eco: blocked pin $pin not found in the repaired block"
+        }
+        set name [[$iterm getNet] getName]
+        if {$name ni $rip && $name ni $blocked} {
+            lappend blocked $name
+        }
+    }
+    if {![llength $blocked]} {
+        error "hold_eco: route session $attempt failed: [lindex [split $message \n] end]"
+    }
+    puts "hold_eco: route session $attempt stopped on blocked pins of [llength $blocked] nets: [lrange $blocked 0 4]"
+    set rip [concat $rip $blocked]
 }
-set violations [detailed_route_num_drvs]
-
-dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
+if {![file exists $eco_db]} {
+    error "hold_eco: detailed routing failed in three sessions"
 }
-if {$violations} {
-    error "hold_eco: detailed routing left $violations violations, see 5_5_hold_eco_drc.rpt"
-}
-puts "hold_eco: detailed routing clean"
-
-# Fill and supplies, as the flow left them
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $eco_db
 
 file delete -force $figures_after
 eco_session check
