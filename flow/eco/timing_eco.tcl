@@ -55,14 +55,6 @@ foreach inst [$block getInsts] {
 # violations and went on rerouting the whole block. Hold is repaired
 # before routing, with a 15 ps margin.
 proc slvt_twin {inst} {
-    # Leave the clock tree alone. A faster tree buffer helps the one path
-    # that launches below it and moves every register beneath, which the
-    # hold repair before routing no longer sees.
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            return NULL
-        }
-    }
     set master [$inst getMaster]
     if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} twin]} {
         return NULL
