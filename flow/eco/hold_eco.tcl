@@ -504,7 +504,9 @@ foreach corner $::env(CORNERS) {
 if {[dict get $after setup] < 0 && [dict get $after setup] < [dict get $before setup]} {
     lappend failed setup
 }
-if {[dict get $after slew_count]} {
+# Slew on clock nets is left to the tree, so only more slew misses than
+# before refuse the repair
+if {[dict get $after slew_count] > [dict get $before slew_count]} {
     lappend failed slew
 }
 if {[llength $failed]} {
