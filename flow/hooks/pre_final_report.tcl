@@ -14,40 +14,64 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 # and go with their rails.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set slivers {}
+set by_bottom [dict create]
+set edge_rows [dict create]
 foreach row [$block getRows] {
-    if {[[$row getBBox] dx] < 2 * $dbu} {
-        lappend slivers $row
+    set box [$row getBBox]
+    if {[$box dx] >= 2 * $dbu} continue
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend slivers $row
+    dict lappend by_bottom [$box yMin] $area
+    if {[$box xMin] <= [$core xMin] + $dbu || [$box xMax] >= [$core xMax] - $dbu} {
+        dict lappend edge_rows [$box yMin] $area
+        dict lappend edge_rows [$box yMax] $area
     }
 }
 set removed 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isFiller] && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    foreach row $slivers {
-        set area [$row getBBox]
-        if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] &&
-            [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+    if {![dict exists $by_bottom [$box yMin]]} continue
+    foreach area [dict get $by_bottom [$box yMin]] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
             odb::dbInst_destroy $inst
             incr removed
             break
         }
     }
 }
-# Remove the rail pieces and rail vias over the slivers, which no strap reaches
+
+# Remove the M1 and M2 rail pieces over the slivers at the core edge as
+# well, which no strap reaches. Slivers between macros keep their rails,
+# because the grid's channel straps tie them to M5.
 set rails 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-            foreach row $slivers {
-                set area [$row getBBox]
-                if {[$box getDX] < 2 * $dbu && [$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] &&
-                    $middle >= [$area yMin] && $middle <= [$area yMax]} {
-                    odb::dbSBox_destroy $box
-                    incr rails
-                    break
+if {[dict size $edge_rows]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getDX] >= 2 * $dbu} continue
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {[[$via getTopLayer] getName] ne "M2"} continue
+                } elseif {[[$box getTechLayer] getName] ni {M1 M2}} {
+                    continue
+                }
+                set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {![dict exists $edge_rows $middle]} continue
+                foreach area [dict get $edge_rows $middle] {
+                    lassign $area x0 y0 x1 y1
+                    if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+                        odb::dbSBox_destroy $box
+                        incr rails
+                        break
+                    }
                 }
             }
         }
@@ -56,4 +80,4 @@ foreach net [$block getNets] {
 foreach row $slivers {
     odb::dbRow_destroy $row
 }
-puts "final: [llength $slivers] row slivers under 2 um removed with their $removed end caps and fill cells and $rails rail pieces"
+puts "final: [llength $slivers] row slivers under 2 um removed with their $removed end caps and fill cells and $rails rail pieces at the core edge"
