@@ -1,0 +1,39 @@
+Routing 4: make signoff on the 2:1 outline
+==========================================
+
+``make signoff`` built every level on the 400.0 x 196.0 um outline from a clean clone, at seven threads a level, with the changes listed in the README since routing 3. It took five starts in one clone, because the first four stopped in the partitions' last stages. The clone was brought forward to each fix, and ``make`` redid only the stages whose inputs had changed, from the ECO stage on. The figures below come from the fifth start, at commit 5987e8b.
+
+Before the run
+--------------
+
+Two changes went in before the first start.
+
+The scheduler's head inputs take 52% of the period inside and the buffer manager's return outputs 18%, in the flow, the sign-off port budgets and the plan (Budgets). The buffer manager's return segment was 120 ps in routing 3, well inside 18% (192 ps), and placement trials of the narrower scheduler missed 50%.
+
+Sign-off's drop analysis of the buffer manager from an earlier, unfinished attempt on this outline read 1.52% on VDD (10.6 mV at a clock buffer in the 9 um channel between bank columns) and 1.00% on VSS, against 1%. The macros drew 124.3 of its 135.7 mW at their Liberty power. The rails in a channel reach the grid only where an M5 pair crosses them, and with pairs every 5.4 um the channel had one VDD pair, 4.2 um from that buffer. The analysis was repeated outside sign-off on a copy of the same placement with the grid rebuilt by the flow's own grid script, with sign-off's sources and instance power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 pairs
+     - Worst VDD drop
+     - Mean VDD drop
+   * - every 5.4 um (as routed)
+     - 10.6 mV, 1.52%
+     - 0.34 mV
+   * - every 2.7 um
+     - 5.2 mV, 0.74%
+     - 0.16 mV
+
+The 5.4 um case gave sign-off's own figure exactly, so the partitions' M5 pairs now stand every 2.7 um. The buffer manager's global routing had no overflow with them (M5 at 25.7% of its capacity).
+
+Stops in the partitions' last stages
+------------------------------------
+
+Both partitions reached the ECO stage. The scheduler's final report then stopped again with ``PSM-0069``: with the end caps of its 112 row slivers gone, the sliver rails themselves were unconnected (``Unconnected shape on net VDD at (55.612um, 143.901um) - (55.944um, 143.919um), layer: M2``). The rail pieces and rail vias over the slivers are now removed with them, and ``check_power_grid`` finds both nets connected.
+
+The buffer manager's hold ECO stopped in detailed routing with ``[ERROR DRT-1231] Pin g_bank\[1\].u_bank.select_issued\[4\]$_SDFF_PN0_/SE does not have access point``, on a scan-enable net that the ECO had not touched, as in routing 3. The ECO now routes in sessions of its own, and a session that stops on DRT-1231 is followed by one in which the named pin's net loses its wires as well. On a copy of this block the second session routed clean (216 markers after the first pass, none after the ninth). The result was still refused, for two reasons. Its slew repair had put a buffer on the clock net ``clknet_1_0__leaf_clk`` (434 ps at five loads), which delayed those registers by 34 ps and gave setup -49.4 ps, so clock nets are now left out of the slew repair. Its hold figure also counted output ports, whose hold the ECO leaves to the level above, so only endpoints inside the block count now.
+
+The second start also kept the routed SLVT swaps off the clock tree. The tree shift check (``scripts/flow/tree_shift.sh``) had shown that 16 root buffers of the buffer manager's free tree were swapped to SLVT, which moved the free registers 27 ps earlier at SS. Without those swaps the buffer manager ended its setup ECO at -16.9 ps instead of met, and 115 endpoints missed hold by up to 99 ps at FF (the register files' read addresses from the ``link_read_*`` inputs, whose macros were then clocked later) against 2 before. The change was taken back, and the third start ran with the swaps as before.
+
+In the third start the buffer manager's hold ECO routed clean in its second session and met hold inside the block (1.3 ps at FF, from -9.2 ps), but was refused because setup moved from -7.8 ps to -7.9 ps. A move of under 1 ps is now accepted. The fourth start then stopped in the buffer manager's final report, killed by the kernel at 49 GB: the new rail removal compared each of its 77,000 supply boxes with each of its 1,584 row slivers, most of them between macros. The slivers are now indexed by height, and rails are taken off only at the core edge, because the channel straps of the grid tie the rails between macros to M5. Both partitions' routed grids then passed ``check_power_grid`` on both nets in 20 s.
