@@ -69,7 +69,7 @@ if {$level eq "tm_slice"} {
     }
 }
 
-# Utilization of the core, macros included
+# Utilization of the core
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set cell_area 0.0
@@ -83,10 +83,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The top's partitions fill most of its core by design, so there the
+# cells are measured against the area that the partitions leave
 set target [dict get $utilization_target $level]
-set line [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, sized for %d%%)" \
-    $utilization $cell_area $macro_area $core_area $target]
+if {$level eq "tm_slice"} {
+    set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    set line [format "utilization %.1f%% outside the partitions (cells %.0f um2, partitions %.0f um2, core %.0f um2)" \
+        $utilization $cell_area $macro_area $core_area]
+} else {
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set line [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, sized for %d%%)" \
+        $utilization $cell_area $macro_area $core_area $target]
+}
 if {$utilization > $utilization_limit || $utilization < $target - 10} {
     miss "$line, allowed [expr {$target - 10}] to $utilization_limit%"
 } else {
