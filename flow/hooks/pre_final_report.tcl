@@ -6,12 +6,13 @@
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 
-# Remove the row slivers beside the macros
+# Remove the row slivers at the core edge
 # A row cut by a macro's halo can keep a sliver at the core edge (0.36 um
 # east of a scheduler's east register file) that holds only its end cap
 # and fill. No strap reaches its rails, so the drop analysis stops on
 # the unconnected cells and rails (PSM-0069). Such rows hold no logic
-# and go with their rails.
+# and go with their rails. Slivers between macros stay: they can hold
+# logic, and the grid's channel straps tie their rails to M5.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,14 +22,44 @@ set edge_rows [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box dx] >= 2 * $dbu} continue
+    if {[$box xMin] > [$core xMin] + $dbu && [$box xMax] < [$core xMax] - $dbu} continue
     set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend slivers $row
     dict lappend by_bottom [$box yMin] $area
-    if {[$box xMin] <= [$core xMin] + $dbu || [$box xMax] >= [$core xMax] - $dbu} {
+    dict lappend edge_rows [$box yMin] $area
+    dict lappend edge_rows [$box yMax] $area
+}
+# Keep any sliver that holds logic
+set holding [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match TAPCELL* [$master getName]] || [$master isBlock]} continue
+    set box [$inst getBBox]
+    if {![dict exists $by_bottom [$box yMin]]} continue
+    foreach area [dict get $by_bottom [$box yMin]] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+            dict set holding $area 1
+        }
+    }
+}
+if {[dict size $holding]} {
+    set kept_slivers {}
+    set by_bottom [dict create]
+    set edge_rows [dict create]
+    foreach row $slivers {
+        set box [$row getBBox]
+        set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $holding $area]} continue
+        lappend kept_slivers $row
+        dict lappend by_bottom [$box yMin] $area
         dict lappend edge_rows [$box yMin] $area
         dict lappend edge_rows [$box yMax] $area
     }
+    puts "final: [dict size $holding] slivers hold logic and stay"
+    set slivers $kept_slivers
 }
+
 set removed 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isFiller] && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
@@ -44,9 +75,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Remove the M1 and M2 rail pieces over the slivers at the core edge as
-# well, which no strap reaches. Slivers between macros keep their rails,
-# because the grid's channel straps tie them to M5.
+# Remove the M1 and M2 rail pieces over the slivers as well, which no
+# strap reaches
 set rails 0
 if {[dict size $edge_rows]} {
     foreach net [$block getNets] {
@@ -80,4 +110,4 @@ if {[dict size $edge_rows]} {
 foreach row $slivers {
     odb::dbRow_destroy $row
 }
-puts "final: [llength $slivers] row slivers under 2 um removed with their $removed end caps and fill cells and $rails rail pieces at the core edge"
+puts "final: [llength $slivers] row slivers under 2 um at the core edge removed with their $removed end caps and fill cells and $rails rail pieces"
