@@ -66,9 +66,13 @@ proc slvt_twin {inst} {
     return $twin_master
 }
 
+# Swap down to 10 ps of slack, not to zero: in routing-4 the scheduler
+# read +3.1 ps here and -4.4 ps in sign-off, which takes its port
+# budgets from the tree and its own extraction
+set swap_margin 10.0
 set swapped 0
 for {set round 0} {$round < 100} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0]
+    set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$swap_margin * 1e-12}]]
     if {![llength $ends]} break
     set round_swaps 0
     foreach path_end $ends {
