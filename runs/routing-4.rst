@@ -37,3 +37,75 @@ The buffer manager's hold ECO stopped in detailed routing with ``[ERROR DRT-1231
 The second start also kept the routed SLVT swaps off the clock tree. The tree shift check (``scripts/flow/tree_shift.sh``) had shown that 16 root buffers of the buffer manager's free tree were swapped to SLVT, which moved the free registers 27 ps earlier at SS. Without those swaps the buffer manager ended its setup ECO at -16.9 ps instead of met, and 115 endpoints missed hold by up to 99 ps at FF (the register files' read addresses from the ``link_read_*`` inputs, whose macros were then clocked later) against 2 before. The change was taken back, and the third start ran with the swaps as before.
 
 In the third start the buffer manager's hold ECO routed clean in its second session and met hold inside the block (1.3 ps at FF, from -9.2 ps), but was refused because setup moved from -7.8 ps to -7.9 ps. A move of under 1 ps is now accepted. The fourth start then stopped in the buffer manager's final report, killed by the kernel at 49 GB: the new rail removal compared each of its 77,000 supply boxes with each of its 1,584 row slivers, most of them between macros. The slivers are now indexed by height, and rails are taken off only at the core edge, because the channel straps of the grid tie the rails between macros to M5. Both partitions' routed grids then passed ``check_power_grid`` on both nets in 20 s.
+
+Partitions
+----------
+
+Both partitions reached GDS in the fifth start. In the flow's own timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Global route
+     - After routing
+     - After the SLVT swaps
+     - After the hold ECO
+   * - ``tm_qsched``
+     - -4.7
+     - -34.7
+     - 0.0
+     - +3.1, hold +4.8 at FF
+   * - ``tm_bufmgr``
+     - -2.7
+     - -86.2
+     - 0.0
+     - -7.9, hold +1.3 at FF inside the block
+
+``signoff run`` on each partition, every check, all four modes, SS, TT and FF with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tm_qsched``
+     - ``tm_bufmgr``
+   * - Verdict
+     - FAIL: setup open, and four pending rows that no longer fail
+     - FAIL: placement, LVS (wells), clocks, electrical, slack
+   * - Setup at SS
+     - -4.4 ps, 7 endpoints from ``head_queue[4]``
+     - +12.0 ps inside, -7.0 ps at 9 outputs (``free_count``)
+   * - Hold
+     - +5.2 ps at FF
+     - -93.6 ps at FF, 56 endpoints, ``link_read_pointer`` to link-macro read addresses
+   * - Port skew (limit 53.3 ps)
+     - 24.9 ps
+     - 113.0 ps, 3 read-data registers behind gated trees
+   * - Slew (limit 320 ps)
+     - 302.7 ps worst, none over
+     - 5 clock pins up to 434 ps at FF
+   * - Power at TT (macros at Liberty power)
+     - 20.96 mW (10.37 mW macros)
+     - 136.22 mW (124.28 mW macros)
+   * - Static drop (limit 1%)
+     - 0.49% VDD, 0.46% VSS
+     - 0.61% VDD, 0.62% VSS
+   * - Parasitics
+     - every loaded net
+     - every loaded net
+   * - DRC, routing, equivalence, crossings, gate-level runs
+     - pass
+     - pass
+   * - Cells, buffers and ties aside
+     - 27,541
+     - 19,076
+   * - Mutants caught, general and control
+     - 93.3% and 100%
+     - 90% and 95%
+
+The renamed scan-port buffers extracted cleanly, so power, drop and parasitics were measured at both partitions for the first time. The denser M5 pairs took both partitions' drop well under 1% with the register files at their Liberty power.
+
+The scheduler misses setup by 4.4 ps on its head inputs. The flow read +3.1 ps on the same database, because its SLVT swaps stopped at zero slack in its own timing, and sign-off measures the input budget from a register's clock arrival with its own extraction. The swaps now go to 10 ps of slack.
+
+The buffer manager's remaining misses share one cause. The level-1 clock net ``clknet_1_0__leaf_clk`` was routed at 61.7 fF against 48.3 fF in the tree's estimate, and its far leaf buffers see a 412 ps edge at SS. Their delay rises to 182 ps at FF, so the register files behind them are clocked about 150 ps late. That gives the hold misses from ``link_read_pointer`` into their read addresses, the port skew of the read-data registers and the slew misses. The tree shift check measured the same net on the first attempt's buffer manager: gated trees up to 73.2 ps later than the free tree at SS. The flow's own timing of the read addresses gave +36 ps, and the gap to sign-off's -93.6 ps was not explained in this run. The placement and well misses come from the final report's sliver removal, which took rows and taps from 14 cells in the 2.4 um gaps between macro columns. Only slivers at the core edge without logic are removed since.
