@@ -347,6 +347,11 @@ set inserted 0
 # routing, then a buffer that takes the slow loads off the net
 set slew_nets [dict create]
 foreach pin $slew_pins {
+    # A port's edge is set by the load outside, which the chip gives
+    if {[string first / $pin] < 0} {
+        puts "hold_eco: slew at port $pin left to the level above"
+        continue
+    }
     set net [get_nets -of_objects [get_pins $pin]]
     dict lappend slew_nets [get_full_name $net] $pin
 }
