@@ -1,6 +1,7 @@
 # Partition power grid
 
 source $::env(REPO)/scripts/flow/flow_checks.tcl
+source $::env(REPO)/flow/hooks/remove_slivers.tcl
 
 # Connect supplies
 add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
