@@ -213,5 +213,32 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 
      - 0
      - 57 buffers added
+   * - routing-4
+     - tm_qsched
+     - GDS, sign-off
+     - -4.4
+     - -15.9
+     - 5.2
+     - 0
+     - 0
+     - 4,495.7 cells, 468 macros
+   * - routing-4
+     - tm_bufmgr
+     - GDS, sign-off
+     - -7.0
+     - -19.8
+     - -93.6
+     - 0
+     - 0
+     - 3,721.1 cells, 6,742 macros
+   * - routing-4
+     - tm_slice
+     - detailed routing; final report stopped
+     - 0.0 (ECO)
+     - 0
+     - +6.0 (ECO)
+     - 0
+     - 0
+     - 
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.

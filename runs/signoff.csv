@@ -3,32 +3,34 @@ tm_bufmgr,bench_bist_cycles,1293
 tm_bufmgr,bench_dequeue_per_kcycle,1000
 tm_bufmgr,bench_enqueue_per_kcycle,1000
 tm_bufmgr,bench_single_queue_interval,5
-tm_bufmgr,cell_area_um2,3108.73
-tm_bufmgr,core_area_um2,16791.5
-tm_bufmgr,die_area_um2,17356
+tm_bufmgr,cell_area_um2,3721.11
+tm_bufmgr,core_area_um2,18223.8
+tm_bufmgr,die_area_um2,18815.4
 tm_bufmgr,excepted_endpoints,0
 tm_bufmgr,exceptions,9
-tm_bufmgr,hold_slack_ns,-0.049155
+tm_bufmgr,hold_slack_ns,-0.093593
 tm_bufmgr,period_ns,1.06667
-tm_bufmgr,setup_slack_ns,-0.006311
-tm_bufmgr,synth_cells,18036
-tm_bufmgr,timed_endpoints,32742
-tm_bufmgr,wire_length_um,239096
+tm_bufmgr,power_mw,136.222
+tm_bufmgr,setup_slack_ns,-0.006993
+tm_bufmgr,synth_cells,21016
+tm_bufmgr,timed_endpoints,38180
+tm_bufmgr,wire_length_um,282542
 tm_qsched,bench_bist_cycles,1293
 tm_qsched,bench_dequeue_per_kcycle,1000
 tm_qsched,bench_enqueue_per_kcycle,1000
 tm_qsched,bench_single_queue_interval,5
-tm_qsched,cell_area_um2,4556.16
-tm_qsched,core_area_um2,8139.61
-tm_qsched,die_area_um2,8562.31
+tm_qsched,cell_area_um2,4495.67
+tm_qsched,core_area_um2,8295.44
+tm_qsched,die_area_um2,8745.2
 tm_qsched,excepted_endpoints,0
 tm_qsched,exceptions,9
-tm_qsched,hold_slack_ns,-0.031758
+tm_qsched,hold_slack_ns,0.005178
 tm_qsched,period_ns,1.06667
-tm_qsched,setup_slack_ns,0.002295
+tm_qsched,power_mw,20.955
+tm_qsched,setup_slack_ns,-0.004413
 tm_qsched,synth_cells,31843
-tm_qsched,timed_endpoints,31507
-tm_qsched,wire_length_um,223035
+tm_qsched,timed_endpoints,31519
+tm_qsched,wire_length_um,217371
 tm_slice,bench_bist_cycles,1293
 tm_slice,bench_dequeue_per_kcycle,1000
 tm_slice,bench_enqueue_per_kcycle,1000
