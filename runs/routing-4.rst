@@ -109,3 +109,32 @@ The renamed scan-port buffers extracted cleanly, so power, drop and parasitics w
 The scheduler misses setup by 4.4 ps on its head inputs. The flow read +3.1 ps on the same database, because its SLVT swaps stopped at zero slack in its own timing, and sign-off measures the input budget from a register's clock arrival with its own extraction. The swaps now go to 10 ps of slack.
 
 The buffer manager's remaining misses share one cause. The level-1 clock net ``clknet_1_0__leaf_clk`` was routed at 61.7 fF against 48.3 fF in the tree's estimate, and its far leaf buffers see a 412 ps edge at SS. Their delay rises to 182 ps at FF, so the register files behind them are clocked about 150 ps late. That gives the hold misses from ``link_read_pointer`` into their read addresses, the port skew of the read-data registers and the slew misses. The tree shift check measured the same net on the first attempt's buffer manager: gated trees up to 73.2 ps later than the free tree at SS. The flow's own timing of the read addresses gave +36 ps, and the gap to sign-off's -93.6 ps was not explained in this run. The placement and well misses come from the final report's sliver removal, which took rows and taps from 14 cells in the 2.4 um gaps between macro columns. Only slivers at the core edge without logic are removed since.
+
+Top level
+---------
+
+The top was built on the partitions' views of the fifth start. Its floorplan check first stopped it at placement, at a utilization of 71.3% against 70%, because the check counted the partitions, which fill 70% of the top's core by design. The top's cells are now measured against the area outside the partitions (1,179 um2 of about 23,300 um2), and the top was resumed from placement with that check, outside ``make signoff``.
+
+Global routing had no overflow (9.8% of the capacity used) and detailed routing ended with no violation. The SLVT swaps took setup from -60.7 ps to met, with hold at -0.5 ps in the flow's timing. The hold ECO then stopped on a top port among its slew pins (``pin 'cfg_out_data[58]' not found``), so the flow kept the database before it. Ports are left out of the slew repair since. The final report stopped with ``PSM-0069``: the repair buffer ``hold11068`` stood in a row sliver 0.27 um wide at the east edge, whose rail no strap reaches, and the sliver rows holding logic were kept. Row slivers under 2 um are now removed with their end caps before the grid is built, at every level, so that nothing can be placed in them.
+
+The top therefore has no GDS, no sign-off run and no flat timing, clock report, drop budget, BIST simulation or hand-off views from this run. The picture in doc/images/tm_slice_routed.png is its routed database before the final report.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock tree shift (``scripts/flow/tree_shift.sh``)
+     - ``tm_qsched`` passes, worst gated tree +1.2 ps over the free tree at SS. ``tm_bufmgr`` fails, +156.1 ps at SS and +134.3 ps at FF, on the gated trees of ``g_bank[0]``
+   * - Floorplan and scan targets, flat timing, clock report, scan and four-state simulation, targets and drop budget, BIST, hand-off
+     - not run, because the top stopped
+
+Next
+----
+
+- Run the flow again with the fixes of this run (sliver rows at the floorplan, the 10 ps swap margin, the hold ECO on ports), which redoes every level from the floorplan.
+- Buffer the buffer manager's level-1 clock nets, or limit the tree's wire length between buffers, so that the routed tree matches the estimate.
+- Find the 130 ps gap between the flow's and sign-off's hold on the buffer manager's read addresses.
