@@ -4,58 +4,62 @@ Grenfell-TM is one egress traffic manager slice of a 12.8 Tb/s switch. It keeps 
 
 ![Routed slice](doc/images/tm_slice_routed.png)
 
-The picture is the routed top level with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps (run routing-3, see runs/). The routed partitions are in doc/images/.
+The picture is the routed top level of run routing-4 before its final report, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
 
 ## Status
 
-**Not signed off.** The last complete run is routing-3: `make signoff` from a clean checkout of commit 1e3fa99 rebuilt every level to GDS and ran `signoff run` (every check, all four modes) and the project's own checks (about two and a half hours). No level passed. The figures in the table below come from that run, on the old outline of 433.7 x 185.2 um.
+**Not signed off.** No level passes `signoff run`, and release 1.0 has not been made.
 
-Since routing-3 the design has changed in ways that no finished layout shows yet:
+The latest run is routing-4 (runs/routing-4.rst): `make signoff` from a clean clone on the 400.0 x 196.0 um outline (2.04:1, 78,408 um2). Both partitions went to GDS and through `signoff run` (every check, all four modes) at commit 5987e8b. The top was resumed from placement at commit e1dd925, after a fix of the floorplan check, and was routed with no overflow and no violation, but its final report stopped on a repair buffer in a row sliver that no strap reaches. The top therefore has no GDS, no sign-off and none of the project's own checks from this run. Its figures in the table below are still those of routing-3 (commit 1e3fa99), on the old outline of 433.7 x 185.2 um.
 
-- The outline is redrawn near 2:1, 400.0 x 196.0 um (78,408 um2, 2.04:1), with a row of 153.4 um and a band of 32.4 um sized from its routing (doc/plan.rst, Floorplan; reviewed in doc/design_review.rst). The floorplan check now holds the top to a ratio of 1.9 to 2.1 and 80,000 um2, and fails on the routing-3 outline.
-- The buffer manager keeps one BIST step register set per collar, so bank 3's select register no longer drives bank 2's macros.
-- Scan chains start at the north edge, and a lockup latch sits wherever a chain changes clock tree (48 in the buffer manager).
-- The top balances its own registers and each partition's clock pin against the partitions' tree latency (spread of 120 ps cut to 28 ps at placement, runs/placement-3.rst).
-- A routed hold and slew ECO follows the SLVT swaps (runs/hold-eco-1.rst: on the routing-3 buffer manager, sign-off hold went from -49.2 ps to -2.2 ps).
-- The scheduler places at density 0.82 (its head inputs keep 50% of the period inside, as sign-off's port budget requires; a trial at 52% failed that check in CI), the south streams are placed valid, ready, data, and the top repairs slew to 200 ps in the flow.
+What routing-4 closed at the partitions:
 
-Run routing-4 (`make signoff` from a clean clone of commit 7dba87c) was started on these changes and had not finished when these figures were written. In its first attempt both partitions met setup and hold after the tree (tm_qsched +10.3 ps, tm_bufmgr +11.0 ps) and global routing had no overflow, and the scheduler's final report stopped on end caps that no strap reached (fixed in commit 7dba87c). Its results are not in this README.
+- Power, static drop and parasitics are measured at both partitions for the first time. With the partitions' M5 pairs every 2.7 um (doc/plan.rst, Power grid) the drop is 0.49% in tm_qsched and 0.62% in tm_bufmgr against 1%, with the register files at their Liberty power.
+- tm_qsched meets hold (+5.2 ps at FF), slew, port skew and every other check except setup, which misses by 4.4 ps on its head inputs.
+- The buffer manager's setup inside the block is met (+12.0 ps), and the routing-3 miss from a collar's select register into another bank's macro is gone.
+- The routed hold ECO now routes clean past DRT-1231, by taking off the wires of the blocked pin's net in a second routing session.
 
-The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change. Both partitions' gate-level runs pass with it (`signoff run --only gatesim` on the routing-3 netlists).
+What is open, with the fixes that no layout has yet:
 
-Memory BIST passes on all 32 macros at 1.0667 ns on the routing-3 netlists of every level together, with SDF delays from sign-off timing at SS (1,293 cycles to `test_bist_done`), and a fault run fails only on the two macros given a fault, at the first failing addresses that March C- predicts (`make bist-gatesim`, tb/bist/README.rst). `make handoff` writes the views of every level with a manifest (build/handoff); on routing-3 its pin-order check failed on the stream order inside each south-edge group, which the flow now places as valid, ready, data.
+- tm_qsched setup -4.4 ps: the routed SLVT swaps now go to 10 ps of slack, because the flow read +3.1 ps where sign-off read -4.4 ps.
+- tm_bufmgr hold -93.6 ps at FF on its read addresses, port skew 113 ps and clock slew 434 ps: one long level-1 clock net (61.7 fF routed) clocks the register files of one bank side about 150 ps late, which the tree shift check measures at +156 ps. No fix is in yet.
+- tm_bufmgr placement and well checks: the final report removed row slivers under cells. Slivers are now removed at the floorplan, before anything is placed, at every level.
+- The top: its final report, then every top figure.
+
+The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change. Both partitions' gate-level runs pass on the routing-4 netlists.
+
+Memory BIST passes on all 32 macros at 1.0667 ns on the routing-3 netlists of every level together, with SDF delays from sign-off timing at SS (1,293 cycles to `test_bist_done`), and a fault run fails only on the two macros given a fault, at the first failing addresses that March C- predicts (`make bist-gatesim`, tb/bist/README.rst). It was not run on routing-4, whose top did not finish. `make handoff` writes the views of every level with a manifest (build/handoff). On routing-3 its pin-order check failed on the stream order inside each south-edge group, which the flow now places as valid, ready, data.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench |
-| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench |
-| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench |
+| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-4 |
+| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-4 |
+| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-4 |
 | Grant to next head back from link memory | 6 cycles | 4 (by the pipeline, edges 1 to 5) | doc/plan.rst, bench single_queue |
-| March C- on all 32 macros | 20,000 cycles | 1,293 (RTL bench); 1,293 on the routing-3 netlists with SDF delays | signoff bench, scripts/bist/bist_sim.sh |
-| RTL line and branch coverage, all bench runs | 90% | 99.2% and 98.9% (slice), in CI | signoff coverage, routing-3 |
-| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; slice 100% and 100% | signoff mutants, routing-3 |
+| March C- on all 32 macros | 20,000 cycles | 1,293 (RTL bench, routing-4); 1,293 on the routing-3 netlists with SDF delays | signoff bench, scripts/bist/bist_sim.sh |
+| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5% | signoff coverage, routing-4 |
+| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; slice 100% and 100% (routing-3) | signoff mutants, routing-4 |
 | No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-3 |
-| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +2.3 ps; tm_bufmgr -6.3 ps (5 endpoints, a BIST collar register to link-macro write data); tm_slice +4.0 ps | signoff slack, routing-3 |
-| Hold at SS and FF, all modes | 0 | tm_qsched -31.8 ps; tm_bufmgr -49.2 ps (scan inputs of the first flops of chains); tm_slice +9.6 ps | signoff slack, routing-3 |
-| Static IR drop | partitions 1%, top 2% | not measured (see Status); routing-2 gave 1.17%, 1.05% and 11.6% on the earlier top grid | signoff ir |
-| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-3 |
-| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 15.8 ps; tm_bufmgr 49.8 ps; tm_slice 63.9 ps (1 of 278 registers) | signoff clocks, routing-3 |
-| Clock skew inside a partition | 60 ps (plan) | tm_qsched 34.9 ps; tm_bufmgr 84.3 ps | signoff clocks, routing-3 |
-| Spread of clock arrivals, flat | 100 ps (plan) | 109.7 ps at FF, 133.9 ps at SS | scripts/flow/clock_report.sh, routing-3 |
-| Slew | 320 ps | tm_qsched 5 pins at 321.5 ps; tm_bufmgr met; tm_slice 14 pins, worst 358 ps | signoff electrical, routing-3 |
-| Partition drop plus top drop | 3% | not checked, no drop figure | scripts/flow/check_targets.sh, routing-3 |
-| SLVT share of cells | at most 28% | 7.4% of the whole slice (tm_qsched 9.0%, tm_bufmgr 0.9%, top 0.7%) | scripts/flow/check_targets.sh, routing-3 |
+| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched -4.4 ps (7 endpoints, head_queue[4]); tm_bufmgr -7.0 ps at 9 outputs (free_count), +12.0 ps inside; tm_slice +4.0 ps (routing-3) | signoff slack, routing-4 |
+| Hold at SS and FF, all modes | 0 | tm_qsched +5.2 ps; tm_bufmgr -93.6 ps (link_read_pointer to link-macro read addresses, FF); tm_slice +9.6 ps (routing-3) | signoff slack, routing-4 |
+| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.62%; tm_slice not measured | signoff ir, routing-4 |
+| Power at TT, register files at Liberty power | (none) | tm_qsched 20.96 mW; tm_bufmgr 136.22 mW | signoff power, routing-4 |
+| DRC, LVS, routing, equivalence, crossings | no violation | tm_qsched pass; tm_bufmgr pass except 13 wells without a tap (LVS); tm_slice pass (routing-3) | signoff, routing-4 |
+| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 24.9 ps; tm_bufmgr 113.0 ps (3 of 548); tm_slice 63.9 ps (routing-3) | signoff clocks, routing-4 |
+| Gated clock trees against the free tree, routed against the estimate | 10 ps (the hold ECO's margin) | tm_qsched +1.2 ps; tm_bufmgr +156.1 ps at SS | scripts/flow/tree_shift.sh, routing-4 |
+| Spread of clock arrivals, flat | 100 ps (plan) | 109.7 ps at FF, 133.9 ps at SS (routing-3) | scripts/flow/clock_report.sh, routing-3 |
+| Slew | 320 ps | tm_qsched met (302.7 ps); tm_bufmgr 5 clock pins up to 434 ps; tm_slice 14 pins, worst 358 ps (routing-3) | signoff electrical, routing-4 |
+| Partition drop plus top drop, each rail | 3% | not checked, no top drop figure | scripts/flow/check_targets.sh |
+| SLVT share of cells | at most 28% | 7.4% of the whole slice (routing-3) | scripts/flow/check_targets.sh, routing-3 |
 | Scan chains | at most 400 flops | 16 a scheduler (longest 238), 12 in the buffer manager (260), 8 at the top (171); flushed intact at every level | scripts/scan/scan_sim.sh on the routing-3 netlists |
 | Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh on the routing-3 netlists |
 | Flat timing across the levels with extracted parasitics | 0 | setup -70.4 ps (func, SS, a top scan input into a scheduler), hold -11.1 ps (FF); candidate to grant -21.2 ps from u_qsched0 | scripts/flow/flat_timing.sh, routing-3 |
-| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-3 |
-| Cells, tm_bufmgr (ceiling) | 36,000 | 16,293 | signoff size, routing-3 |
-| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-3 |
-| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 433.7 x 185.2 um (80,335 um2), 2.34:1 in routing-3; redrawn at 400.0 x 196.0 um (2.04:1), placed and globally routed in placement-3, not yet routed | routing-3, placement-3 |
+| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-4 |
+| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-4 |
+| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 (routing-3) | signoff size, routing-3 |
+| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um (78,408 um2, 2.04:1), routed in routing-4 but not signed; 433.7 x 185.2 um (80,335 um2) in the last signed top (routing-3) | check_floorplan, routing-4 |
 
-The main open work is to finish a full run on the new outline and read its power, drop and parasitics figures (the scan-port buffers that broke extraction in routing-3 are renamed), then the flat timing and clock spread, and the release views.
-
-Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
+The next run redoes every level from the floorplan with the fixes above, and the buffer manager's level-1 clock nets still need a fix of their own. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
