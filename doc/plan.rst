@@ -318,6 +318,8 @@ Each partition has its functional pins on its south edge, its test pins on its n
 
 In the buffer manager each bank is a stripe 30.1 um wide. It holds two columns of three 128-word macros in its north part, 100.8 um high, with their pin edges facing the bank logic between them. The two columns and their halos take 20.7 um, which leaves about 9.4 um for that logic. The bank's port logic fills the 44 um below the macros. Each scheduler keeps its port registers along its south edge and its two macros at its north end, with the pin edges facing the logic.
 
+Rows narrower than 2 um, which a macro's halo or a partition's edge can leave, are removed with their end caps before the grid is built, because no strap reaches their rails.
+
 Partitions route on M1 to M6. The top routes signals on M1 to M7 and crosses a partition only on M7, which runs north to south. Every east-west top net therefore runs in the band, the test strip or a channel. M8 and M9 carry power. The BIST sequencer sits in the test strip and reaches every partition's north edge without crossing the bus field in the band.
 
 Power grid
