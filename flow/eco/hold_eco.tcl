@@ -316,7 +316,157 @@ eco_constraints
 set before [eco_figures]
 eco_print before $before
 
+# The top's channel registers hang behind a clock buffer of their own
+# (clkbuf_north_N, from the tree stage), which the tree builder balanced
+# with a chain of delay buffers. On estimates the chain already came out
+# 82 ps long, and routed up the channel it was 153 ps after the mean of
+# the top's registers (routing-5's top on its channel-buffer copy), over
+# the port skew limit. Take delay buffers out of the chain nearest the
+# group's buffer until the group is within half a buffer of that mean.
+proc eco_clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+            set out [$inst findITerm Y]
+            if {[$out getNet] ne "NULL"} {
+                set sinks [concat $sinks [eco_clock_sinks [$out getNet]]]
+            }
+        } elseif {[$master isSequential]} {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc eco_mean_arrival {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {!$count} {
+        error "hold_eco: no clock arrival at [lindex $pins 0] and the rest"
+    }
+    return [expr {$total / $count}]
+}
+
+proc eco_trim_plan {} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_north_* [$inst getName]]} {
+            lappend groups $inst
+        }
+    }
+    if {![llength $groups]} {
+        return {}
+    }
+    # The flow leaves test_mode free, and the root mux then passes clk on
+    # its select path too, which reads as a late arrival everywhere
+    set_case_analysis 0 [get_ports test_mode]
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend partitions [$inst getName]
+        }
+    }
+    set top_pins {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] 0] ni $partitions} {
+            lappend top_pins $name
+        }
+    }
+    set mean [eco_mean_arrival $top_pins]
+    set plan {}
+    foreach group $groups {
+        set sinks [eco_clock_sinks [[$group findITerm Y] getNet]]
+        set late [expr {[eco_mean_arrival $sinks] - $mean}]
+        # The delay buffers in front of the group's buffer, nearest first,
+        # as long as each drives nothing else
+        set chain {}
+        set delays {}
+        set net [[$group findITerm A] getNet]
+        while {1} {
+            set driver NULL
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$driver eq "NULL" || $loads != 1 || ![string match delaybuf_* [$driver getName]]} break
+            lappend chain $driver
+            lappend delays [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+                - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+            set net [[$driver findITerm A] getNet]
+        }
+        set step [expr {[llength $delays] ? [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]] : 0.0}]
+        set count 0
+        while {$count < [llength $chain] && $late - $count * $step > $step / 2.0} {
+            incr count
+        }
+        puts [format "hold_eco: %s, %d registers %.1f ps after the top's mean, %d delay buffers of %.1f ps before it, %d to take out" \
+            [$group getName] [llength $sinks] $late [llength $chain] $step $count]
+        if {$count} {
+            lappend plan [$group getName] [lrange $chain 0 [expr {$count - 1}]]
+        }
+    }
+    unset_case_analysis [get_ports test_mode]
+    return $plan
+}
+
+# Take a buffer out: its loads move to its input net
+proc eco_remove_buffer {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+}
+
+set trim [eco_trim_plan]
+set trim_nets {}
+if {[llength $trim]} {
+    remove_fillers
+    if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+        source $::env(FASTROUTE_TCL)
+    }
+    global_route -start_incremental
+    foreach {group chain} $trim {
+        foreach inst $chain {
+            set name [$inst getName]
+            eco_remove_buffer $inst
+            puts "hold_eco: $name taken out of the clock of $group"
+        }
+        # The net that now reaches the group's buffer is routed again
+        lappend trim_nets [[[$block findInst $group] findITerm A] getNet]
+    }
+}
+
 set slew_target [expr {[dict get $before slew_limit] * (100.0 - $slew_margin) / 100.0}]
+# A buffer in front of a load costs it about 20 ps, and the new wires a
+# few more, so a load takes one only with this much setup slack
+set setup_guard [expr {$setup_margin + 40.0}]
 set slew_pins [eco_slew_pins $slew_target]
 
 set hold_pins {}
@@ -331,17 +481,19 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
 }
 puts [format "hold_eco: %d endpoints under %s ps of hold slack, %d pins over %.1f ps of slew" \
     [llength $hold_pins] $hold_margin [llength $slew_pins] $slew_target]
-if {![llength $hold_pins] && ![llength $slew_pins]} {
+if {![llength $hold_pins] && ![llength $slew_pins] && ![llength $trim]} {
     puts "hold_eco: nothing to repair, 5_route.odb left as it is"
     exit
 }
 
 # Make room and open the incremental global route
-remove_fillers
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
+if {![llength $trim]} {
+    remove_fillers
+    if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+        source $::env(FASTROUTE_TCL)
+    }
+    global_route -start_incremental
 }
-global_route -start_incremental
 
 set old_insts [dict create]
 foreach inst [$block getInsts] {
@@ -378,11 +530,22 @@ dict for {net_name pins} $slew_nets {
             puts "hold_eco: $net_name driver [$inst getName] swapped to [$twin getName]"
         }
     }
+    # Loads with little setup slack stay on the driver, whose edge gets
+    # faster as the other loads move behind the buffer. In routing-5's top
+    # on its channel-buffer copy, buffers in front of every slow load cost
+    # 17.7 ps of setup and the whole repair was refused.
     set slow {}
+    set critical 0
     foreach pin $pins {
-        if {[get_property [get_pins $pin] slew_max] > $slew_target} {
-            lappend slow $pin
+        if {[get_property [get_pins $pin] slew_max] <= $slew_target} continue
+        if {[get_property [get_pins $pin] slack_max] < $setup_guard} {
+            incr critical
+            continue
         }
+        lappend slow $pin
+    }
+    if {$critical} {
+        puts "hold_eco: $net_name, $critical slow loads under [format %.0f $setup_guard] ps of setup slack left on the driver"
     }
     if {![llength $slow]} continue
     # Split the slow loads into groups of neighbours, ordered along x. One
@@ -407,7 +570,6 @@ dict for {net_name pins} $slew_nets {
 
 # Delay each hold endpoint by a chain of buffers in front of it, one at
 # a time, while hold is under the margin and setup keeps room for one more
-set setup_guard [expr {$setup_margin + 40.0}]
 foreach pin $hold_pins {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set location [eco_location [list $iterm]]
@@ -452,7 +614,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set changed_nets [lsort -unique $changed_nets]
+set changed_nets [lsort -unique [concat $changed_nets $trim_nets]]
 foreach net $changed_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -115,13 +115,23 @@ foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ fakeregfile_*
 set sinks [lsort -unique $sinks]
 
 # Late arrivals from the clock port. The observation flip-flops are
-# clocked in test mode only, so clk does not reach them here.
+# clocked in test mode only, so clk does not reach them here. The scan
+# lockup latches pass only shift data, whose timing the shift mode
+# judges, so they are test-only sinks too, counted apart and left out of
+# the figures: in routing-5 clk reached none at 1 of them in tm_qsched
+# and 23 in tm_bufmgr, and the latest of the others set tm_bufmgr's
+# insertion figure.
 set arrivals {}
 set unclocked {}
 set observers 0
+set lockups 0
 foreach pin $sinks {
     set name [get_full_name $pin]
     set arrival [get_property $pin arrival_max_rise]
+    if {[regexp {(^|/)scan_lockup_[0-9]+/CLK$} $name]} {
+        incr lockups
+        continue
+    }
     if {![llength [get_property $pin clocks]] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
         if {[string match {*.observe\[*\]*} $name]} {
             incr observers
@@ -155,8 +165,8 @@ proc summary {arrivals} {
 
 lassign [summary $arrivals] count earliest latest mean early_sink late_sink
 set skew [expr {$latest - $earliest}]
-puts [format "clock_report: %s %s %d sinks (%d observation flops unclocked in func), insertion min %.1f max %.1f mean %.1f ps, skew %.1f ps" \
-    $level $corner $count $observers $earliest $latest $mean $skew]
+puts [format "clock_report: %s %s %d sinks (%d observation flops unclocked in func, %d scan lockup latches left out as test-only), insertion min %.1f max %.1f mean %.1f ps, skew %.1f ps" \
+    $level $corner $count $observers $lockups $earliest $latest $mean $skew]
 puts "clock_report: $level $corner earliest $early_sink, latest $late_sink"
 
 # Split the register files' clock pins from the registers
