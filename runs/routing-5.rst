@@ -212,6 +212,10 @@ Each was run on a copy of this run's databases, outside ``make signoff``, to jud
      - the top's placed database, the tree stage only
      - registers spread 539 to 769 ps on placement estimates; routed, port skew 88.8 ps at SS with 108 of 278 port registers over
      - 687 to 808 ps, of which the 25 buffered registers are the latest; routed through the ECOs to GDS and ``signoff run --only slack,clocks,electrical``: port skew 145.8 ps at SS but 1 of 278 port registers over (``u_bist_sequencer.bist_data``, 688 ps against a mean of 543 ps), every slack item passes (setup +8.0 ps, hold +11.4 ps), and 28 slew pins up to 339 ps, because the hold ECO's slew repair cost 17.7 ps of setup there and was refused
+   * - The hold ECO taking delay buffers out of the channel registers' clock chain, and leaving slew loads under 50 ps of setup slack on their driver
+     - the routed top with the channel buffers (the row above), from the hold ECO on, with ``signoff run --only slack,clocks,electrical``
+     - port skew 145.8 ps at SS (1 of 278 port registers over), the hold ECO refused (setup 8.0 to -9.7 ps), 28 slew pins up to 339 ps
+     - the northern group 153.0 ps after the top's mean, six of its eight delay buffers taken out; the ECO kept (setup 7.7 ps, hold 26.5 ps at FF in the flow's timing); sign-off: port skew 15.1 ps with no port register over, clock skew 37.9 ps, setup +7.7 ps, hold +26.5 ps, worst slew 249.5 ps against 320 ps; every slack, clock and electrical item passes
    * - The tree builder's ``-balance_levels``, to even the top's path depths of 3 to 4 buffers
      - the top's placed database with the channel buffers, the tree stage only
      - 687 to 808 ps
@@ -224,6 +228,10 @@ Each was run on a copy of this run's databases, outside ``make signoff``, to jud
      - the routed buffer manager
      - 151.2 um
      - 151.6 um, so the length is not an accident of routing order
+   * - The same net's global-route guide, read from the buffer manager's global-route database
+     - the global-routed buffer manager
+     - 151.6 um routed
+     - the guide itself leaves the channel between bank 2's link columns (x 71 to 82 um), where the driver stands north and two of its leaf buffers south of the bank-2 link-0 register file, runs east on M6 to the bank-3 channel at x 102 to 110 um, down it on M5 and back west on M4 and M6 south of the macro row; the router follows the guide
 
 Next
 ----
