@@ -24,6 +24,8 @@ set figures_after $::env(RESULTS_DIR)/5_5_hold_eco_after.txt
 set eco_db $::env(RESULTS_DIR)/5_5_hold_eco.odb
 set unrouted_db $::env(RESULTS_DIR)/5_5_hold_eco_unrouted.odb
 set rip_file $::env(RESULTS_DIR)/5_5_hold_eco_rip.txt
+# The timing ECO's margin for its SLVT swaps
+set swap_margin 10.0
 
 # Extract the block and write SPEF that the timer can read back. The
 # writer escapes the brackets of instance names that carry them literally
@@ -291,6 +293,48 @@ if {$step eq "check"} {
     eco_constraints
     set figures [eco_figures]
     eco_print after $figures
+    set out [open $figures_after w]
+    puts $out $figures
+    close $out
+    exit
+}
+
+# Swap the cells of paths under the setup margin to their SLVT twins on
+# the repaired block, which moves no wire, so its extraction still holds.
+# In routing-6 the top's repair took setup from 7.1 to -2.5 ps (a net
+# on a partition-to-top path rerouted 4 fF heavier) and was refused,
+# which left the channel registers 151 ps late and 20 slew pins over.
+if {$step eq "swap"} {
+    load_design [file tail $eco_db] 5_route.sdc
+    set block [ord::get_db_block]
+    eco_parasitics $spef_after
+    eco_constraints
+    set swapped 0
+    for {set round 0} {$round < 100} {incr round} {
+        set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$swap_margin * 1e-12}]]
+        if {![llength $ends]} break
+        set round_swaps 0
+        foreach path_end $ends {
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name $pin]
+                set slash [string last / $name]
+                if {$slash < 0} continue
+                set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+                if {$inst eq "NULL"} continue
+                set twin [eco_faster_twin $inst]
+                if {$twin eq "NULL"} continue
+                $inst swapMaster $twin
+                incr round_swaps
+            }
+        }
+        incr swapped $round_swaps
+        if {!$round_swaps} break
+    }
+    puts "hold_eco: $swapped cells swapped to SLVT in $round rounds"
+    global_connect
+    write_db $eco_db
+    set figures [eco_figures]
+    eco_print "after the swaps" $figures
     set out [open $figures_after w]
     puts $out $figures
     close $out
@@ -678,6 +722,13 @@ eco_session check
 set in [open $figures_after]
 set after [read $in]
 close $in
+if {[dict get $after setup] < $swap_margin} {
+    file delete -force $figures_after
+    eco_session swap
+    set in [open $figures_after]
+    set after [read $in]
+    close $in
+}
 eco_print before $before
 eco_print after $after
 
