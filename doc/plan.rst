@@ -196,7 +196,7 @@ The trees are built at the slow corner and judged on the routed design with extr
 
 The buffer manager's register files and clock gates form one tree of their own, 72 sinks across four bank stripes. Clustered by the tree builder's default of up to 67 um, they made 18 clusters under a single level, and each of the two level-1 nets spanned about 90 x 37 um: routed, its far leaf buffers saw a 412 ps edge and the gated read-data trees came out up to 156 ps later than the tree estimate (run routing-4). The flow therefore clusters those sinks within 20 um, which gives 34 clusters and one more level; on the same placement the worst clock-buffer input slew at global routing fell from 436 ps to 102 ps. Routed in run routing-5, the buffer manager met hold, and no clock pin's edge was slower than 40.7 ps at TT against 60 ps. One gated tree still starts late there, behind the net ``delaynet_18_clk``: the tree builder joined leaf buffers north and south of a bank-2 register file into it, and the router, with M1 to M4 blocked over the macro, took the net east around it, 151.6 um for pins within 15 x 40 um (run routing-5).
 
-The top's registers sit in the band, except 25 BIST sequencer registers in the channels beside the buffer manager. Left in the band's tree, they drew branches up those channels, and the top's registers spread 230 ps at the tree stage in routing-5. They are therefore clocked through a buffer of their own for each channel, which the tree builder balances as one sink. The builder balanced the northern group with a chain of eight delay buffers, which came out 82 ps after the mean of the top's registers on placement estimates and 153 ps after it routed, since the chain's wires run up the channel. The hold ECO on the routed database therefore measures each group against the mean of the top's registers with the extracted parasitics, and takes delay buffers out of the chain nearest the group's buffer until the group is within half a buffer's delay of the mean; on a copy of run routing-5 it took six of eight out.
+The top's registers sit in the band, except 25 BIST sequencer registers in the channels beside the buffer manager. Left in the band's tree, they drew branches up those channels, and the top's registers spread 230 ps at the tree stage in routing-5. They are therefore clocked through a buffer of their own for each channel, which the tree builder balances as one sink. The builder balanced the northern group with a chain of eight delay buffers, which came out 82 ps after the mean of the top's registers on placement estimates and 153 ps after it routed, since the chain's wires run up the channel. The hold ECO on the routed database therefore measures each group against the mean of the top's registers with the extracted parasitics, and takes delay buffers out of the chain nearest the group's buffer until the group is within half a buffer's delay of the mean; on a copy of run routing-5 it took six of eight out. In run routing-6 the repair that carried the trim took setup from +7.1 to -2.5 ps, through one net rerouted heavier on a partition-to-top path, and was refused, so the ECO now swaps the cells of every path under 10 ps of setup slack to their SLVT twins on the repaired block before it judges the repair; on a copy of the routing-6 top it was then kept, with port skew 16.5 ps.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -19,31 +19,31 @@ tm_qsched,bench_bist_cycles,1293
 tm_qsched,bench_dequeue_per_kcycle,1000
 tm_qsched,bench_enqueue_per_kcycle,1000
 tm_qsched,bench_single_queue_interval,5
-tm_qsched,cell_area_um2,4496.75
+tm_qsched,cell_area_um2,4485.29
 tm_qsched,core_area_um2,8295.44
 tm_qsched,die_area_um2,8745.2
 tm_qsched,excepted_endpoints,0
 tm_qsched,exceptions,9
-tm_qsched,hold_slack_ns,0.003679
+tm_qsched,hold_slack_ns,0.00804
 tm_qsched,period_ns,1.06667
-tm_qsched,power_mw,20.8594
-tm_qsched,setup_slack_ns,-0.010935
+tm_qsched,power_mw,20.7761
+tm_qsched,setup_slack_ns,0.001112
 tm_qsched,synth_cells,31843
 tm_qsched,timed_endpoints,31519
-tm_qsched,wire_length_um,214344
+tm_qsched,wire_length_um,212300
 tm_slice,bench_bist_cycles,1293
 tm_slice,bench_dequeue_per_kcycle,1000
 tm_slice,bench_enqueue_per_kcycle,1000
 tm_slice,bench_single_queue_interval,5
-tm_slice,cell_area_um2,1713.95
+tm_slice,cell_area_um2,1784.66
 tm_slice,core_area_um2,77121
 tm_slice,die_area_um2,78408
 tm_slice,excepted_endpoints,0
 tm_slice,exceptions,9
-tm_slice,hold_slack_ns,-0.096763
+tm_slice,hold_slack_ns,0.015673
 tm_slice,period_ns,1.06667
-tm_slice,power_mw,106.558
-tm_slice,setup_slack_ns,0.004928
+tm_slice,power_mw,106.218
+tm_slice,setup_slack_ns,0.0071
 tm_slice,synth_cells,7343
 tm_slice,timed_endpoints,14616
-tm_slice,wire_length_um,202319
+tm_slice,wire_length_um,203334
