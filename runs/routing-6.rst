@@ -141,6 +141,23 @@ The ECO now swaps the cells of every path under 10 ps of setup slack to their SL
 
 On the copy every slack, clock and electrical item of ``signoff run --only slack,clocks,electrical`` passes (the only misses were the pending rows of those groups, which no longer fail). No full run has the change yet.
 
+Experiment on the buffer manager
+--------------------------------
+
+On a copy of the buffer manager's tree database (the same in routing 5 and 6), global routing alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Before
+     - After
+   * - ``MIN_CLK_ROUTING_LAYER = M5`` instead of the platform's M4, to keep the clock nets off M4, which the register files block
+     - ``delaynet_18_clk`` guides about 205.8 um long, reaching x = 110 um; ``read_data[34]`` clocked at 381.5 ps against a register mean of 297.8 ps on global-route parasitics; setup +8.7 ps
+     - the same guides, arrivals and setup to the tenth of a ps: the global route of this flow did not take the clock layers from the setting, so the attempt decided nothing about the cause
+
+The global-route parasitics already show the late register 84 ps after the mean, so a fix can be judged at global routing.
+
 Own checks
 ----------
 
