@@ -12,7 +12,7 @@ The picture is the routed top level of run routing-6, with its five partitions d
 
 **Release 1.0** is commit fe1c333, built by run routing-6 (`make signoff` from a clean clone). `signoff run --release` on its layouts, with signoff/pending, runs/signoff.csv and the power table brought to that run, gives SIGNOFF PASS at tm_qsched, and SIGNOFF FAIL at tm_bufmgr (clocks) and tm_slice (clocks, levels). The release therefore goes out with the slice not signed off, and the open items are listed below and in signoff/pending.
 
-The latest run is routing-6 (runs/routing-6.rst): `make signoff` from a clean clone of commit fe1c333, in one start. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run unless the row names another. The run's verdicts were FAIL at tm_qsched and tm_slice, and OPEN at tm_bufmgr. Each FAIL was only pending rows that the run no longer needed. With signoff/pending brought to routing-6 (the only file that changed), `signoff run` on the same layouts gives:
+The latest run is routing-6 (runs/routing-6.rst): `make signoff` from a clean clone of commit fe1c333, in one start. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run unless the row names another. The run's verdicts were FAIL at tm_qsched and tm_slice, and OPEN at tm_bufmgr. Each FAIL was only pending rows that the run no longer needed. With signoff/pending brought to routing-6, and with the figures and power table that the run wrote into runs/signoff.csv and signoff/tm_slice.power.toml, `signoff run` on the same layouts gives:
 
 - tm_qsched: **SIGNOFF PASS**, 28 checks passed.
 - tm_bufmgr: SIGNOFF OPEN, 26 checks passed, its clocks open (the run's own verdict).
