@@ -35,7 +35,7 @@ FLOW_PLACE_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,scan_stitch.tcl pre_res
 	$(addprefix $(FLOW_REPO)/scripts/flow/,scan_chains.tcl flow_checks.tcl)
 
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_cts.tcl post_cts.tcl top_clock_balance.tcl)
-FLOW_ROUTE_INPUTS = $(FLOW_REPO)/flow/config/common.mk
+FLOW_ROUTE_INPUTS = $(FLOW_REPO)/flow/config/common.mk $(FLOW_REPO)/flow/hooks/global_route_bufmgr.tcl
 FLOW_FINAL_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_final_report.tcl)
 
 flow_synth_inputs = $(FLOW_COMMON) $(FLOW_SYNTH_INPUTS) $(FLOW_REPO)/flow/config/$(1).mk \

@@ -20,6 +20,7 @@ export CORE_AREA ?= 1.08 1.08 121.608 152.28
 
 export PDN_TCL = $(REPO)/flow/hooks/pdn_partition.tcl
 export FASTROUTE_TCL = $(REPO)/flow/hooks/fastroute_bufmgr.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/hooks/global_route_bufmgr.tcl
 
 # Clock tree. The tree builder clusters the register files' buffers and
 # the clock gates (72 sinks) by up to 67 um by default, into 18 clusters
