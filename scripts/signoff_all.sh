@@ -119,8 +119,8 @@ scripts/xsim/xsim.sh > build/logs/xsim.log 2>&1
 record xsim $?
 tail -1 build/logs/xsim.log
 
-step "flat timing across the levels"
-scripts/flow/flat_timing.sh build/flow > build/logs/flat_timing.log 2>&1
+step "flat timing across the levels, with the sign-off extractions"
+scripts/flow/flat_timing.sh build/flow --signoff build/signoff > build/logs/flat_timing.log 2>&1
 record flat_timing $?
 grep '^flat_timing:' build/logs/flat_timing.log | tail -12
 

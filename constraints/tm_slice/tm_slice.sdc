@@ -68,7 +68,13 @@ if {$mode eq "flow"} {
 }
 
 # Port budgets
-set outside [at_mean_arrival $clock]
+if {[info exists ::env(FLAT_PORT_REFERENCE)]} {
+    # Flat timing names the top register that the top's own mean gives,
+    # because the mean over every partition register lies a tree later.
+    set outside [list -clock $clock -reference_pin [get_pins $::env(FLAT_PORT_REFERENCE)]]
+} else {
+    set outside [at_mean_arrival $clock]
+}
 # The test controls are static, so in the flow they arrive with the clock
 if {$mode eq "flow"} {
     set_input_delay {*}$outside 0.0 [ports_of {test_mode scan_en}]

@@ -12,7 +12,7 @@ overrides=()
 
 usage() {
     echo "usage: flat_timing.sh [FLOW_DIR | --placed VIEWS] [--out DIR] [--modes LIST] [--threads N]"
-    echo "                      [--netlist LEVEL=FILE] [--spef LEVEL=FILE]"
+    echo "                      [--netlist LEVEL=FILE] [--spef LEVEL=FILE] [--signoff SIGNOFF_DIR]"
 }
 
 while [ $# -gt 0 ]; do
@@ -23,6 +23,7 @@ while [ $# -gt 0 ]; do
         --threads) threads=$2; shift 2 ;;
         --netlist) overrides+=("FLAT_NETLIST_${2%%=*}=${2#*=}"); shift 2 ;;
         --spef) overrides+=("FLAT_SPEF_${2%%=*}=${2#*=}"); shift 2 ;;
+        --signoff) overrides+=("FLAT_SIGNOFF=$(cd "$2" && pwd)") || exit 2; shift 2 ;;
         -*) echo "flat_timing: FAIL unknown argument $1"; usage; exit 2 ;;
         *) source_dir=$1; layout=routed; shift ;;
     esac
@@ -40,6 +41,25 @@ fi
 mkdir -p "$out"
 echo "flat_timing: $layout levels from $source_dir, logs in $out"
 
+# Find the top register that the port budgets count from, at each corner.
+# Placed views have ideal clocks and count from the clock itself.
+declare -A reference
+if [ "$layout" = routed ]; then
+    for corner in ss ff; do
+        log=$out/reference_$corner.log
+        env "${settings[@]}" "${overrides[@]}" FLAT_MODE=func FLAT_CORNER=$corner FLAT_REFERENCE_ONLY=1 \
+            FLAT_SOURCE="$source_dir" REPO="$repo" \
+            sta -no_splash -exit -threads "$threads" "$repo/scripts/flow/flat_timing.tcl" 2>&1 \
+            | tee "$log" | grep --line-buffered '^flat_timing:'
+        pin=$(sed -n "s/^flat_timing: port reference at $corner \(\S*\) .*/\1/p" "$log")
+        if [ -z "$pin" ]; then
+            echo "flat_timing: FAIL no port reference found at $corner, see $log"
+            exit 1
+        fi
+        reference[$corner]=$pin
+    done
+fi
+
 # Run each mode and corner in a session of its own, so that a session
 # holds one corner's libraries and the memory of one corner's search.
 status=0
@@ -49,7 +69,11 @@ for mode in $modes; do
     for corner in ss ff; do
         echo "flat_timing: timing mode $mode at $corner"
         log=$out/${mode}_$corner.log
-        env "${settings[@]}" "${overrides[@]}" FLAT_MODE="$mode" FLAT_CORNER=$corner \
+        port_reference=()
+        if [ -n "${reference[$corner]:-}" ]; then
+            port_reference=(FLAT_PORT_REFERENCE="${reference[$corner]}")
+        fi
+        env "${settings[@]}" "${overrides[@]}" "${port_reference[@]}" FLAT_MODE="$mode" FLAT_CORNER=$corner \
             FLAT_SOURCE="$source_dir" REPO="$repo" \
             sta -no_splash -exit -threads "$threads" "$repo/scripts/flow/flat_timing.tcl" 2>&1 \
             | tee "$log" | grep --line-buffered '^flat_timing:'

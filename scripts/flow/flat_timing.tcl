@@ -36,6 +36,9 @@ proc level_spef {level corner} {
     if {[info exists ::env(FLAT_SPEF_$level)]} {
         return $::env(FLAT_SPEF_$level)
     }
+    if {[info exists ::env(FLAT_SIGNOFF)]} {
+        return $::env(FLAT_SIGNOFF)/$level/parasitics/[dict get {slow SS fast FF} $corner].spef
+    }
     if {$layout eq "routed"} {
         set stem $source_dir/$level/results/asap7/$level/base/6_final
     } else {
@@ -88,8 +91,12 @@ if {$failures} {
 foreach {instance level} [concat {{} tm_slice} $partitions] {
     set file [level_spef $level $flow_corner]
     set path [expr {$instance eq "" ? {} : [list -path $instance]}]
+    if {![file exists $file]} {
+        fail "no parasitics for $level at $corner: $file"
+        exit 1
+    }
     if {$instance in {{} u_qsched0 u_bufmgr}} {
-        set extraction [expr {[string match *_$flow_corner.spef $file] ? "extracted at $flow_corner" : "one extraction for every corner"}]
+        set extraction [expr {[string match *_$flow_corner.spef $file] || [info exists ::env(FLAT_SIGNOFF)] ? "extracted at $flow_corner" : "one extraction for every corner"}]
         puts "flat_timing: spef at $corner $level $file ($extraction)"
     }
     read_spef -name $corner {*}$path $file
@@ -148,6 +155,42 @@ puts "flat_timing: mode $mode, clocks $::env(FLAT_CLOCKS), [llength [get_cells -
 # Stop here when a script sources this one for the linked slice alone
 if {[info exists ::flat_load_only]} {
     return
+}
+
+# Find the port reference: the top's own register nearest the mean clock
+# arrival of the top's registers, as the top's sign-off takes it with the
+# partitions as blocks. The mean over the flat design's registers would
+# lie a partition tree later, since the partitions hold most registers.
+if {[info exists ::env(FLAT_REFERENCE_ONLY)]} {
+    set top_pins {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] 0] in [dict keys $partitions]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]
+            || abs($early) > 1e6 || abs($late) > 1e6} continue
+        lappend top_pins [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $top_pins]} {
+        fail "$corner: no top register has a clock arrival"
+        exit 1
+    }
+    set total 0.0
+    foreach entry $top_pins {
+        set total [expr {$total + [lindex $entry 1]}]
+    }
+    set mean [expr {$total / [llength $top_pins]}]
+    set nearest {}
+    foreach entry $top_pins {
+        set offset [expr {abs([lindex $entry 1] - $mean)}]
+        if {$nearest eq "" || $offset < [lindex $nearest 1]} {
+            set nearest [list [lindex $entry 0] $offset [lindex $entry 1]]
+        }
+    }
+    puts [format "flat_timing: mean clock arrival of %d top registers at %s %.1f ps" [llength $top_pins] $corner $mean]
+    puts [format "flat_timing: port reference at %s %s (%.1f ps)" $corner [lindex $nearest 0] [lindex $nearest 2]]
+    exit 0
 }
 
 # Worst and total slack: setup at SS, hold at SS and FF
