@@ -4,6 +4,33 @@ set block [ord::get_db_block]
 
 source $::env(REPO)/scripts/flow/flow_checks.tcl
 
+# Drive a partition's trees from one buffer at its clock pin. The tree
+# builder hangs the register tree and the register-file tree on the pin's
+# net, 64 um and 135 um north of it in tm_qsched. Driven through the top's
+# long clock net, the far branch then came out 42 ps after the near one at
+# FF in flat timing of run routing-6, against 8 ps with the partition's own
+# driver, so two paths inside u_qsched3 missed flat (setup -18.3, hold
+# -11.8 ps). Behind a buffer at the pin the branches part after a strong
+# driver and a common stage.
+if {$::env(DESIGN_NAME) ne "tm_slice"} {
+    set port [$block findBTerm clk]
+    set loads {}
+    foreach iterm [[$port getNet] getITerms] {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] + 2.0}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins $loads] \
+        -location [list $x $y] -buffer_name clkbuf_port -net_name clknet_port
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_port* [$inst getName]]} {
+            [[$inst findITerm Y] getNet] setSigType CLOCK
+        }
+    }
+    puts "cts: [llength $loads] clock roots behind one buffer at the clock pin"
+}
+
 # Supplies of the tree's new buffers
 connect_supplies
 
