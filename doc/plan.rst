@@ -196,7 +196,7 @@ The trees are built at the slow corner and judged on the routed design with extr
 
 The buffer manager's register files and clock gates form one tree of their own, 72 sinks across four bank stripes. Clustered by the tree builder's default of up to 67 um, they made 18 clusters under a single level, and each of the two level-1 nets spanned about 90 x 37 um: routed, its far leaf buffers saw a 412 ps edge and the gated read-data trees came out up to 156 ps later than the tree estimate (run routing-4). The flow therefore clusters those sinks within 20 um, which gives 34 clusters and one more level; on the same placement the worst clock-buffer input slew at global routing fell from 436 ps to 102 ps. Routed in run routing-5, the buffer manager met hold, and no clock pin's edge was slower than 40.7 ps at TT against 60 ps. One gated tree still starts late there, behind the net ``delaynet_18_clk``: the tree builder joined leaf buffers north and south of a bank-2 register file into it, and the router, with M1 to M4 blocked over the macro, took the net east around it, 151.6 um for pins within 15 x 40 um (run routing-5). The cause was the capacity that global routing held back: the channel between bank 2's link columns carries the buses of every register file north of it, and with 15% of M5 kept back there the router found no track for the net. The flow therefore keeps the 15% on M2 to M4, where the register files' M4 pins crowd, and gives M5 and M6 their whole capacity at global routing. On the same tree database the net's guide then stays in the channel (89.5 um), and the late read-data register is clocked 25 ps after the register mean at global routing, against 84 ps before.
 
-Each partition's register tree and register-file tree hang on one buffer at its clock pin, added after the tree is built. The tree builder joins both trees to the pin's net, and their first buffers stand 64 um and 135 um north of the pin in the scheduler. Driven by the top's long clock net in flat timing, the far branch then arrived 42 ps after the near one at FF, against 8 ps with the partition's own driver, and two paths inside ``u_qsched3`` missed flat by up to 18.3 ps (run routing-6). Behind the pin buffer the two branches part after a strong driver. At global routing with the weakest driver tried at the pin (``BUFx2``), the scheduler's setup reads +4.9 ps and hold +13.8 ps with the buffer, against -2.9 ps and +9.6 ps without it. With its own driving cell the scheduler reads +7.1 ps at global routing, 1.7 ps less than without the buffer.
+Each partition's register tree and register-file tree hang on one buffer at its clock pin, added after the tree is built. The tree builder joins both trees to the pin's net, and their first buffers stand 64 um and 135 um north of the pin in the scheduler. Driven by the top's long clock net in flat timing, the far branch then arrived 42 ps after the near one at FF, against 8 ps with the partition's own driver, and two paths inside ``u_qsched3`` missed flat by up to 18.3 ps (run routing-6). Behind the pin buffer the two branches part after a strong driver. At global routing with the weakest driver tried at the pin (``BUFx2``), the scheduler's setup reads +4.9 ps and hold +13.8 ps with the buffer, against -2.9 ps and +9.6 ps without it. The buffer also makes the flow's timing agree with sign-off's, which holds the clock port to a driving cell that the flow leaves off for the timing views: with the two trees parting at the pin, that driver's early and late delays count against every path between them and every port path. In run routing-7 the buffer manager, 8.7 ps in the flow's timing after its ECO, missed setup by 2.1 ps at sign-off on ``bist_address[3]``. At global routing of the same buffer manager, the driver takes setup from +10.8 ps to +1.0 ps at SS without the pin buffer, and leaves it at +7.3 ps with it. The scheduler reads +7.6 ps with the driver, and +7.1 ps with the buffer either way.
 
 The top's registers sit in the band, except 25 BIST sequencer registers in the channels beside the buffer manager. Left in the band's tree, they drew branches up those channels, and the top's registers spread 230 ps at the tree stage in routing-5. They are therefore clocked through a buffer of their own for each channel, which the tree builder balances as one sink. The builder balanced the northern group with a chain of eight delay buffers, which came out 82 ps after the mean of the top's registers on placement estimates and 153 ps after it routed, since the chain's wires run up the channel. The hold ECO on the routed database therefore measures each group against the mean of the top's registers with the extracted parasitics, and takes delay buffers out of the chain nearest the group's buffer until the group is within half a buffer's delay of the mean; on a copy of run routing-5 it took six of eight out. In run routing-6 the repair that carried the trim took setup from +7.1 to -2.5 ps, through one net rerouted heavier on a partition-to-top path, and was refused, so the ECO now swaps the cells of every path under 10 ps of setup slack to their SLVT twins on the repaired block before it judges the repair; on a copy of the routing-6 top it was then kept, with port skew 16.5 ps.
 

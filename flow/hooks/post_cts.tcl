@@ -11,7 +11,10 @@ source $::env(REPO)/scripts/flow/flow_checks.tcl
 # FF in flat timing of run routing-6, against 8 ps with the partition's own
 # driver, so two paths inside u_qsched3 missed flat (setup -18.3, hold
 # -11.8 ps). Behind a buffer at the pin the branches part after a strong
-# driver and a common stage.
+# driver and a common stage. The buffer also puts sign-off's clock port
+# driver, which the flow leaves off for the timing views, on the common
+# path of every register pair: without it the buffer manager read 9.8 ps
+# less setup at global routing with the driver than the flow saw.
 if {$::env(DESIGN_NAME) ne "tm_slice"} {
     set port [$block findBTerm clk]
     set loads {}
