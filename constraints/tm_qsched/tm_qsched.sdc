@@ -55,9 +55,11 @@ switch $mode {
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [data_ports input]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [ports_of {test_mode scan_en}]
-# Sign-off holds the clock port to a driver as well. The flow leaves it
-# off, because the partition's timing views would count it into every arc.
-if {[info exists ::env(SIGNOFF_CORNER)] || [info exists ::SIGNOFF_CORNER]} {
+# Sign-off holds the clock port to a driver as well, and so does the
+# routed ECO, which judges its repair as sign-off does. The rest of the
+# flow leaves it off, because the partition's timing views would count it
+# into every arc.
+if {[info exists ::env(SIGNOFF_CORNER)] || [info exists ::SIGNOFF_CORNER] || [info exists ::eco_clock_driver]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [ports_of clk]
 }
 set_load 6.0 [all_outputs]

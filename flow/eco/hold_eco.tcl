@@ -79,6 +79,7 @@ proc eco_extract {path} {
 # than sign-off, which took a read-pending register.
 proc eco_constraints {} {
     set ::clock_tree_built 1
+    set ::eco_clock_driver 1
     read_sdc $::env(LEVEL_SDC)
     set_propagated_clock [all_clocks]
 }
@@ -185,6 +186,30 @@ proc eco_location {iterms} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count [llength $iterms]
     return [list [expr {$xs / double($count) / $dbu}] [expr {$ys / double($count) / $dbu}]]
+}
+
+# A path's pins start at the launching clock, whose tree keeps its cells
+proc eco_drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Worst hold slack through any output of a cell, which a faster cell
+# would take from every path through it
+proc eco_hold_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
 }
 
 proc eco_faster_twin {inst} {
@@ -311,21 +336,41 @@ if {$step eq "swap"} {
     eco_constraints
     set swapped 0
     for {set round 0} {$round < 100} {incr round} {
-        set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$swap_margin * 1e-12}]]
+        set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max $swap_margin]
         if {![llength $ends]} break
-        set round_swaps 0
+        # Choose every cell of the round first, because a swap retimes
+        # the design under the paths still to be read. Cells with less
+        # than twice the hold margin stay: in routing-7 four buffers of
+        # one input path, each with 10.2 ps of hold at FF, took it to
+        # -2.0 ps together.
+        set names {}
         foreach path_end $ends {
             foreach pin [[$path_end path] pins] {
-                set name [get_full_name $pin]
-                set slash [string last / $name]
-                if {$slash < 0} continue
-                set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-                if {$inst eq "NULL"} continue
-                set twin [eco_faster_twin $inst]
-                if {$twin eq "NULL"} continue
-                $inst swapMaster $twin
-                incr round_swaps
+                lappend names [get_full_name $pin]
             }
+        }
+        set chosen [dict create]
+        set held [dict create]
+        foreach name [lsort -unique $names] {
+            set slash [string last / $name]
+            if {$slash < 0} continue
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [eco_drives_clock $inst]} continue
+            if {[dict exists $held [$inst getName]] || [dict exists $chosen [$inst getName]]} continue
+            if {[eco_hold_slack $inst] < 2 * $hold_margin} {
+                dict set held [$inst getName] 1
+                continue
+            }
+            set twin [eco_faster_twin $inst]
+            if {$twin ne "NULL"} {
+                dict set chosen [$inst getName] $twin
+            }
+        }
+        set round_swaps 0
+        dict for {name twin} $chosen {
+            if {[dict exists $held $name]} continue
+            [$block findInst $name] swapMaster $twin
+            incr round_swaps
         }
         incr swapped $round_swaps
         if {!$round_swaps} break
@@ -507,6 +552,28 @@ if {[llength $trim]} {
     }
 }
 
+# Swap in a session of its own, and keep the block as it was before the
+# swaps if they take hold under zero at a corner where it was met
+proc eco_swap_or_keep {} {
+    global eco_db figures_after after
+    file copy -force $eco_db $eco_db.unswapped
+    file delete -force $figures_after
+    eco_session swap
+    set in [open $figures_after]
+    set swapped [read $in]
+    close $in
+    foreach corner $::env(CORNERS) {
+        if {[dict get $swapped hold_$corner] < 0 && [dict get $after hold_$corner] >= 0} {
+            puts [format "hold_eco: the swaps took hold at %s to %.1f ps, block kept without them" \
+                $corner [dict get $swapped hold_$corner]]
+            file rename -force $eco_db.unswapped $eco_db
+            return
+        }
+    }
+    file delete -force $eco_db.unswapped
+    set after $swapped
+}
+
 set slew_target [expr {[dict get $before slew_limit] * (100.0 - $slew_margin) / 100.0}]
 # A buffer in front of a load costs it about 20 ps, and the new wires a
 # few more, so a load takes one only with this much setup slack
@@ -515,7 +582,7 @@ set slew_pins [eco_slew_pins $slew_target]
 
 set hold_pins {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max [expr {$hold_margin * 1e-12}] -sort_by_slack] {
+        -slack_max $hold_margin -sort_by_slack] {
     set pin [get_full_name [$path_end pin]]
     if {[string first / $pin] < 0} {
         puts [format "hold_eco: hold at port %s, %.1f ps, left to the level above" $pin [expr {[$path_end slack] * 1e12}]]
@@ -525,8 +592,26 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
 }
 puts [format "hold_eco: %d endpoints under %s ps of hold slack, %d pins over %.1f ps of slew" \
     [llength $hold_pins] $hold_margin [llength $slew_pins] $slew_target]
+# With nothing to repair, paths under the setup margin still get their
+# SLVT swaps. In routing-7 the buffer manager met setup by 8.7 ps here
+# without sign-off's clock port driver and missed it by 2.1 ps at sign-off.
 if {![llength $hold_pins] && ![llength $slew_pins] && ![llength $trim]} {
-    puts "hold_eco: nothing to repair, 5_route.odb left as it is"
+    if {[dict get $before setup] >= $swap_margin} {
+        puts "hold_eco: nothing to repair, 5_route.odb left as it is"
+        exit
+    }
+    puts "hold_eco: nothing to repair, setup under $swap_margin ps"
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $eco_db
+    file copy -force $spef_before $spef_after
+    set after $before
+    eco_swap_or_keep
+    eco_print before $before
+    eco_print after $after
+    if {[dict get $after setup] < [dict get $before setup]} {
+        error "hold_eco: the swaps took setup from [dict get $before setup] to [dict get $after setup] ps, 5_route.odb left as it was"
+    }
+    file copy -force $eco_db $::env(RESULTS_DIR)/5_route.odb
+    puts "hold_eco: wrote 5_route.odb"
     exit
 }
 
@@ -723,11 +808,7 @@ set in [open $figures_after]
 set after [read $in]
 close $in
 if {[dict get $after setup] < $swap_margin} {
-    file delete -force $figures_after
-    eco_session swap
-    set in [open $figures_after]
-    set after [read $in]
-    close $in
+    eco_swap_or_keep
 }
 eco_print before $before
 eco_print after $after

@@ -74,7 +74,7 @@ proc slvt_twin {inst} {
 set swap_margin 10.0
 set swapped 0
 for {set round 0} {$round < 100} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$swap_margin * 1e-12}]]
+    set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max $swap_margin]
     if {![llength $ends]} break
     set round_swaps 0
     foreach path_end $ends {

@@ -4,69 +4,69 @@ Grenfell-TM is one egress traffic manager slice of a 12.8 Tb/s switch. It keeps 
 
 ![Routed slice](doc/images/tm_slice_routed.png)
 
-The picture is the routed top level of run routing-6, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
+The picture is the routed top level of run routing-7, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
 
 ## Status
 
-**Not signed off.** tm_qsched passes `signoff run`; tm_bufmgr and tm_slice are open.
+**Not signed off.** In the latest full run, tm_qsched passes `signoff run`, tm_bufmgr misses setup by 2.1 ps on two endpoints, and tm_slice passes every check of its own but fails its level check, which reads the buffer manager's report.
 
-**Release 1.0** is commit fe1c333, built by run routing-6 (`make signoff` from a clean clone). `signoff run --release` on its layouts, with signoff/pending, runs/signoff.csv and the power table brought to that run, gives SIGNOFF PASS at tm_qsched, and SIGNOFF FAIL at tm_bufmgr (clocks) and tm_slice (clocks, levels). The release therefore goes out with the slice not signed off, and the open items are listed below and in signoff/pending.
+**Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
 
-The latest run is routing-6 (runs/routing-6.rst): `make signoff` from a clean clone of commit fe1c333, in one start. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run unless the row names another. The run's verdicts were FAIL at tm_qsched and tm_slice, and OPEN at tm_bufmgr. Each FAIL was only pending rows that the run no longer needed. With signoff/pending brought to routing-6, and with the figures and power table that the run wrote into runs/signoff.csv and signoff/tm_slice.power.toml, `signoff run` on the same layouts gives:
+The latest run is routing-7 (runs/routing-7.rst): `make signoff` from a clean clone of commit c18fcb4, in one start, 3 hours 22 minutes. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run unless the row names another. Its verdicts:
 
-- tm_qsched: **SIGNOFF PASS**, 28 checks passed.
-- tm_bufmgr: SIGNOFF OPEN, 26 checks passed, its clocks open (the run's own verdict).
-- tm_slice: SIGNOFF OPEN, 28 checks passed, its clocks and levels open.
+- tm_qsched: **SIGNOFF PASS**, 27 checks passed, in the run itself.
+- tm_bufmgr: SIGNOFF FAIL, slack only: setup -2.1 ps at SS on 2 of 10,925 endpoints (`bist_address[3]` into a bank-2 collar register).
+- tm_slice: SIGNOFF FAIL, levels only, 28 checks passed: setup +12.3 ps, hold +22.5 ps, port skew 35.1 ps.
 
-What routing-6 closed:
+What routing-7 closed:
 
-- tm_qsched setup: -10.9 ps in routing-5, +1.1 ps now, with resistance-aware global routing, which took the finish-tag nets off M2 and M3.
-- tm_slice hold, -96.8 ps on the reset input in routing-5, now +15.7 ps. Its slew, 48 pins over in routing-5 behind one buffer of that run's hold ECO, now has no pin over (258.6 ps worst against 320 ps).
-- The top's channel registers now sit behind a clock buffer of their own. Port registers over the skew limit went from 108 of 278 to 1.
-- The clock report counts scan lockup latches as test-only sinks.
+- tm_bufmgr clocks: port skew 94.1 ps in routing-6, 42.3 ps now. Global routing now has the whole capacity of M5 and M6 in the buffer manager, and the clock net that went 151.6 um around bank 3's channel stays in its own.
+- tm_slice clocks: port skew 144.6 ps in routing-6, 35.1 ps now, with the hold ECO's trim of the channel clock chain kept after its SLVT swaps.
 
 What is open:
 
-- tm_slice port skew is 144.6 ps on one BIST sequencer register in the channel beside the buffer manager. The tree builder put eight delay buffers in front of that channel's clock buffer. The hold ECO measured the group 151.5 ps late and took six of them out, but its new wires slowed a partition-to-top path by 15.5 ps and took setup from +7.1 to -2.5 ps, so the whole repair was refused. The ECO now swaps such paths to SLVT before it judges the repair. On a copy of the routing-6 top the repair was then kept, and every slack, clock and electrical item of sign-off passed: port skew 16.5 ps, setup +18.1 ps, hold +8.5 ps. No full run has this change yet.
-- Flat timing shows setup -58.2 ps and hold -48.5 ps, both on port paths. Their budgets count from a reference register in that same late channel group. The three cross-partition paths pass for all four schedulers (candidate +8.0 ps at worst).
-- tm_bufmgr port skew is 94.1 ps on one read-data register. The global route sends the clock net ahead of that register's gated tree east around the bank-3 channel, 151.6 um for pins within 15 x 40 um, because the channel between bank 2's link columns is full on M3 and M5. The clock report's tm_bufmgr skew (129.4 ps) and the tree-shift check (+86.7 ps) fail on the same tree. No fix is in yet.
-- The tree-shift check gives tm_qsched +11.5 ps at SS against the hold ECO's 10 ps margin. The flat spread of clock arrivals is 210.0 ps at SS against the plan's 100 ps, from the same two late groups.
+- tm_bufmgr setup, -2.1 ps. The flow read +8.7 ps. It leaves off the driving cell that sign-off holds the clock port to, and the register tree and the register-file tree part at the clock pin, so the driver's early and late delays count against port paths. Since the run (commits f514d0f and 98a6c64) the flow hangs both trees on one buffer at the clock pin: at global routing the buffer manager then reads +7.3 ps with or without the driver, against +10.8 and +1.0 ps before. A rebuild of the buffer manager with that buffer met setup at sign-off but missed hold by 1.5 ps on one scan input and clock slew by 1.8 ps on one lockup latch (runs/routing-7.rst). No full run has the change yet.
+- Flat timing (scripts/flow/flat_timing.sh, run again on routing-7's results after commit 9ca7661, which counts the port budgets from the top's own registers as sign-off does) fails setup by 29.9 ps (func and mbist) from `u_port_selector.grant_queue[4]` into `u_qsched3`; hold passes in every mode (+5.7 ps at FF). The cross-partition paths pass for all four schedulers (candidate +70.3 ps at worst).
+- Clock report: the flat spread of clock arrivals is 178.9 ps at SS against the plan's 100 ps, since the top's registers are clocked about 90 ps before the partitions'; tm_bufmgr skew 67.0 ps against 60 ps.
+- Tree shift: tm_qsched +11.5 ps and tm_bufmgr +44.4 ps at SS against the hold ECO's 10 ps margin.
+- Memory BIST on the routed netlists with SDF delays: March C- completes on all 32 macros in 1,293 cycles with no failure, but every configuration response that the bench reads mismatches its request, in both runs. Routing-6 passed the same bench. The cause is not yet found.
+- The hold ECO took its margins in the wrong unit: it repaired hold only below 0 ps and swapped for setup only below 0 ps, not below 10 ps. Fixed after the run, not yet in a full run.
 
 The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change.
 
-Memory BIST passes on all 32 macros at 1.0667 ns on the routing-6 netlists of every level together, with SDF delays from sign-off timing at SS (1,293 cycles to `test_bist_done`), and a fault run fails only on the two macros given a fault, at the first failing addresses that March C- predicts (macro 13 at address 100, macro 26 at address 41; `make bist-gatesim`, tb/bist/README.rst). `make handoff` wrote the 34 views of every level with a manifest in routing-6 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 327.9 ps and hold 34.5 ps at slow.
+`make handoff` wrote the 34 views of every level with a manifest in routing-7 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 351.4 ps and hold 131.5 ps at slow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-6 |
-| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-6 |
-| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-6 |
+| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-7 |
+| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-7 |
+| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-7 |
 | Grant to next head back from link memory | 6 cycles | 4 (by the pipeline, edges 1 to 5) | doc/plan.rst, bench single_queue |
-| March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routing-6 netlists with SDF delays | signoff bench, scripts/bist/bist_sim.sh, routing-6 |
-| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-6 |
-| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-6 |
-| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-6 |
-| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +1.1 ps; tm_bufmgr +4.7 ps; tm_slice +7.1 ps | signoff slack, routing-6 |
-| Hold at SS and FF, all modes | 0 | tm_qsched +8.0 ps; tm_bufmgr +0.1 ps; tm_slice +15.7 ps | signoff slack, routing-6 |
-| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.47%; tm_slice 0.94% | signoff ir, routing-6 |
-| Partition drop plus top drop, each rail | 3% | 1.43% worst (tm_qsched VDD and the top) | scripts/flow/check_targets.sh, routing-6 |
-| Power at TT | (none) | tm_qsched 20.78 mW and tm_bufmgr 136.01 mW with the register files at Liberty power; tm_slice 106.2 mW with them at the specification's estimates | signoff power, routing-6 |
-| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-6 |
-| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 18.2 ps; tm_bufmgr 94.1 ps (1 of 546); tm_slice 144.6 ps (1 of 278) | signoff clocks, routing-6 |
-| Gated clock trees against the free tree, routed against the estimate | 10 ps (the hold ECO's margin) | tm_qsched +11.5 ps; tm_bufmgr +86.7 ps at SS | scripts/flow/tree_shift.sh, routing-6 |
-| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 246.8 and 39.7 ps; tm_bufmgr 393.4 and 129.4 ps at SS | scripts/flow/clock_report.sh, routing-6 |
-| Spread of clock arrivals, flat | 100 ps (plan) | 210.0 ps at SS, 190.9 ps at FF | scripts/flow/clock_report.sh, routing-6 |
-| Slew | 320 ps | tm_qsched 289.0 ps; tm_bufmgr 303.2 ps; tm_slice 258.6 ps | signoff electrical, routing-6 |
-| SLVT share of cells | at most 28% | 7.9% of the whole slice | scripts/flow/check_targets.sh, routing-6 |
-| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-6 |
-| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-6 |
-| Flat timing across the levels with extracted parasitics | 0 | setup -58.2 ps (func, SS, deq_ready into the dequeue output), hold -48.5 ps (FF, a deq_data output); the cross-partition paths +8.0 ps at worst | scripts/flow/flat_timing.sh, routing-6 |
-| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-6 |
-| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-6 |
-| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-6 |
-| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-6 |
+| March C- on all 32 macros | 20,000 cycles | 1,293 on the RTL bench; on the routing-7 netlists with SDF delays the BIST completes in 1,293 cycles but the bench's configuration reads fail | signoff bench, scripts/bist/bist_sim.sh, routing-7 |
+| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-7 |
+| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-7 |
+| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-7 |
+| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +1.1 ps; tm_bufmgr -2.1 ps; tm_slice +12.3 ps | signoff slack, routing-7 |
+| Hold at SS and FF, all modes | 0 | tm_qsched +8.0 ps; tm_bufmgr +1.7 ps; tm_slice +22.5 ps | signoff slack, routing-7 |
+| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.41%; tm_slice 0.91% | signoff ir, routing-7 |
+| Partition drop plus top drop, each rail | 3% | 1.37% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-7 |
+| Power at TT | (none) | tm_qsched 20.78 mW and tm_bufmgr 135.96 mW with the register files at Liberty power; tm_slice 106.0 mW with them at the specification's estimates | signoff power, routing-7 |
+| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-7 |
+| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 18.2 ps; tm_bufmgr 42.3 ps; tm_slice 35.1 ps | signoff clocks, routing-7 |
+| Gated clock trees against the free tree, routed against the estimate | 10 ps (the hold ECO's margin) | tm_qsched +11.5 ps; tm_bufmgr +44.4 ps at SS | scripts/flow/tree_shift.sh, routing-7 |
+| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 246.8 and 39.7 ps; tm_bufmgr 321.3 and 67.0 ps at SS | scripts/flow/clock_report.sh, routing-7 |
+| Spread of clock arrivals, flat | 100 ps (plan) | 178.9 ps at SS, 117.7 ps at FF | scripts/flow/clock_report.sh, routing-7 |
+| Slew | 320 ps | tm_qsched 289.0 ps; tm_bufmgr 303.9 ps; tm_slice 209.8 ps | signoff electrical, routing-7 |
+| SLVT share of cells | at most 28% | 7.7% of the whole slice | scripts/flow/check_targets.sh, routing-7 |
+| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-7 |
+| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-7 |
+| Flat timing across the levels with extracted parasitics | 0 | setup -29.9 ps (func, SS, the top's grant register into `u_qsched3`), hold +5.7 ps at FF; the cross-partition paths +70.3 ps at worst | scripts/flow/flat_timing.sh at 9ca7661 on routing-7's results |
+| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-7 |
+| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-7 |
+| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-7 |
+| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-7 |
 
-The next run redoes every level with the hold ECO's SLVT swaps after the repair. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
+The main branch has moved on since routing-7: the clock pin buffer in each partition, the hold ECO's margins in ps and its timing with sign-off's clock driver, and flat timing's port reference. The next run is the first with all of them. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
