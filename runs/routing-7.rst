@@ -149,7 +149,27 @@ A copy of the buffer manager was rebuilt by the flow at commit 98a6c64, with the
      - FAIL: slack
      - FAIL: slack, clocks, and record (its figures differ from the run's ``runs/signoff.csv``, as expected of a copy)
 
-Setup now passes, and two new misses appeared. The hold miss shows a fault of the hold ECO that both builds share: it took its margins in seconds where the timer reads picoseconds, so ``-slack_max`` of 10e-12 ps made it repair hold only below 0 ps and swap for setup only below 0 ps. The flow read hold +0.8 ps on this endpoint and repaired nothing. The timing ECO had the same fault on its 10 ps swap margin. Both now pass the margins in ps. The hold ECO also times every session with sign-off's clock port driver, runs its SLVT swaps when nothing else needs repair, keeps the clock tree's cells and the cells of paths within its hold margin out of the swaps, and chooses a round's cells before it swaps any, because swapping while the paths were still being read crashed the session (signal 11).
+Setup now passes, and two new misses appeared. The hold miss shows a fault of the hold ECO that both builds share: it took its margins in seconds where the timer reads picoseconds, so ``-slack_max`` of 10e-12 ps made it repair hold only below 0 ps and swap for setup only below 0 ps. The flow read hold +0.8 ps on this endpoint and repaired nothing. The timing ECO had the same fault on its 10 ps swap margin. Both now pass the margins in ps. The hold ECO also times every session with sign-off's clock port driver, runs its SLVT swaps when nothing else needs repair, keeps the clock tree's cells and the cells of paths within its hold margin out of the swaps, and chooses a round's cells before it swaps any, because swapping while the paths were still being read crashed the session (signal 11). A first try of the swaps under 10 ps took four buffers of one input path, each with 10.2 ps of hold at FF, to -2.0 ps together, and the whole repair was refused. Cells with less than twice the hold margin now stay out, and a swap round that takes hold under zero is dropped while the repair before it is kept.
+
+The hold ECO of commit 418811a, run again on this run's routed buffer manager (the database after its ECO, which differs from the one before it by 7 SLVT cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's timing with sign-off's clock driver
+     - Before
+     - After
+   * - Setup at SS
+     - +2.7 ps
+     - +20.0 ps, 22 cells swapped to SLVT
+   * - Hold at FF
+     - +4.2 ps
+     - +10.2 ps, 10 buffers on 10 endpoints, routed clean in one session
+   * - Hold at SS, worst slew
+     - +14.2 ps, 303.9 ps
+     - +14.1 ps, 303.9 ps
+
+The block then went through the finish stage and ``signoff run`` in a checkout of 418811a. Every item of ``slack`` passes: setup +20.0 ps and hold +7.6 ps, port skew 42.3 ps, and every other check passes as in the run. The verdict is still FAIL, on two things that a copy cannot change: the pending row ``tm_bufmgr:slack``, which no longer fails (``nothing fails under the pending row tm_bufmgr:slack: remove the row``), and ``record``, whose figures differ from the run's ``runs/signoff.csv``. The top was not signed again with this block's views.
 
 Top level
 ---------

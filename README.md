@@ -30,7 +30,7 @@ What is open:
 - Clock report: the flat spread of clock arrivals is 178.9 ps at SS against the plan's 100 ps, since the top's registers are clocked about 90 ps before the partitions'; tm_bufmgr skew 67.0 ps against 60 ps.
 - Tree shift: tm_qsched +11.5 ps and tm_bufmgr +44.4 ps at SS against the hold ECO's 10 ps margin.
 - Memory BIST on the routed netlists with SDF delays: March C- completes on all 32 macros in 1,293 cycles with no failure, but every configuration response that the bench reads mismatches its request, in both runs. Routing-6 passed the same bench. The cause is not yet found.
-- The hold ECO took its margins in the wrong unit: it repaired hold only below 0 ps and swapped for setup only below 0 ps, not below 10 ps. Fixed after the run, not yet in a full run.
+- The hold and timing ECOs took their 10 ps margins in the wrong unit, so they repaired hold and swapped for setup only below 0 ps. Fixed after the run (commit 418811a), with the hold ECO now timing as sign-off does, clock driver included. Run again on routing-7's routed buffer manager, it took setup from +2.7 to +20.0 ps and hold at FF from +4.2 to +10.2 ps in the flow's timing, and `signoff run` on that block passed every slack item (setup +20.0 ps, hold +7.6 ps) and every other check but the stale pending row and the record of the run's figures. Not yet in a full run.
 
 The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change.
 
