@@ -231,7 +231,7 @@ Own checks
    * - SLVT share, utilization and the shared drop budget (``scripts/flow/check_targets.sh``)
      - pass: 7.7% SLVT across the slice with every copy, utilization 59.7% and 56.7%, at most 1.37% for a partition's drop and the top's together
    * - Memory BIST on the routed netlists (``scripts/bist/bist_sim.sh``)
-     - fail: in the pass run March C- completes on all 32 macros (``test_bist_done`` 1,293 cycles after the start, ``test_bist_fail`` low, ``test_bist_done`` 1.056 ns after the clock pin's edge), but every configuration response mismatches its request from the first, at cycle 151, in both runs; the fault run therefore cannot read its per-macro results. Routing 6 passed the same bench. Not diagnosed yet
+     - fail: in the pass run March C- completes on all 32 macros (``test_bist_done`` 1,293 cycles after the start, ``test_bist_fail`` low, ``test_bist_done`` 1.056 ns after the clock pin's edge), but every configuration response mismatches its request from the first, at cycle 151, in both runs; the fault run therefore cannot read its per-macro results. Routing 6 passed the same bench. The likely cause, not yet confirmed by a run, is the bench's timing: it drives the inputs 426.7 ps after the edge at the clock pin, while the top's registers are clocked 647.9 ps after that edge at SS (523.1 ps in routing 6, whose clock balance added 3 delay buffers against 6 here), so an input with less than 221 ps to its register is taken at the same edge. On the routed top at SS the outputs settle in time (``cfg_out_data`` 989.8 ps after the edge at worst), so the outputs are not the cause
    * - Hand-off views (``make handoff``)
      - pass: all 34 views written with a manifest naming commit c18fcb4 and run routing-7; the pin-order file of 405 signal pins matches; loaded in a fresh OpenROAD session, the slice's abstract and Liberty time ``enq_data[0]`` to its register with setup 351.4 ps and hold 131.5 ps at slow, 465.2 ps and 58.9 ps at fast
 
@@ -239,5 +239,5 @@ Next
 ----
 
 - Run ``make signoff`` with the clock pin buffers and the hold ECO's margins in ps, which answer the buffer manager's setup miss, and see whether the scheduler's thin setup (+1.1 ps) and the buffer manager's lockup-latch clock slew hold.
-- Find why the bench's configuration reads fail on the routed netlists with SDF delays, starting from the time at which each ``cfg_out_*`` bit settles after the clock pin.
+- Drive and sample the BIST bench's ports on a clock delayed by the top's mean register arrival, as the integration notes ask of the chip, and run it again.
 - Balance the top's registers against the partitions' on the routed database rather than on the tree estimate, and weigh what it costs the head path.

@@ -29,7 +29,7 @@ What is open:
 - Flat timing (scripts/flow/flat_timing.sh, run again on routing-7's results after commit 9ca7661, which counts the port budgets from the top's own registers as sign-off does) fails setup by 29.9 ps (func and mbist) from `u_port_selector.grant_queue[4]` into `u_qsched3`; hold passes in every mode (+5.7 ps at FF). The cross-partition paths pass for all four schedulers (candidate +70.3 ps at worst).
 - Clock report: the flat spread of clock arrivals is 178.9 ps at SS against the plan's 100 ps, since the top's registers are clocked about 90 ps before the partitions'; tm_bufmgr skew 67.0 ps against 60 ps.
 - Tree shift: tm_qsched +11.5 ps and tm_bufmgr +44.4 ps at SS against the hold ECO's 10 ps margin.
-- Memory BIST on the routed netlists with SDF delays: March C- completes on all 32 macros in 1,293 cycles with no failure, but every configuration response that the bench reads mismatches its request, in both runs. Routing-6 passed the same bench. The cause is not yet found.
+- Memory BIST on the routed netlists with SDF delays: March C- completes on all 32 macros in 1,293 cycles with no failure, but every configuration response that the bench reads mismatches its request, in both runs. Routing-6 passed the same bench. The likely cause, not yet confirmed by a run, is the bench's own timing: it drives the inputs 426.7 ps after the edge at the clock pin, and the top's registers are now clocked 647.9 ps after that edge at SS (523.1 ps in routing-6), so inputs with short paths are taken a cycle early. The integration notes have the chip clock the slice's ports at that mean arrival, which the bench does not yet model.
 - The hold and timing ECOs took their 10 ps margins in the wrong unit, so they repaired hold and swapped for setup only below 0 ps. Fixed after the run (commit 418811a), with the hold ECO now timing as sign-off does, clock driver included. Run again on routing-7's routed buffer manager, it took setup from +2.7 to +20.0 ps and hold at FF from +4.2 to +10.2 ps in the flow's timing, and `signoff run` on that block passed every slack item (setup +20.0 ps, hold +7.6 ps) and every other check but the stale pending row and the record of the run's figures. Not yet in a full run.
 
 The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change.
