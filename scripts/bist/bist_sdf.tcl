@@ -73,3 +73,31 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
 }
 write_sdf -scene $corner -divider . -digits 4 -no_timestamp $output
 puts "bist_sdf: wrote $output at $corner"
+
+# Mean clock arrival at the top's own registers. The chip clocks the
+# slice's ports at that point, which the top's port budgets count from,
+# so the bench drives and samples the ports on a clock delayed by it.
+create_clock -name clk -period 1066.7 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+
+# Hold the clock mux on clk, as the mbist mode does. Left free, the
+# select gave late arrivals 440 ps over the early ones.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[lindex [split [get_full_name $pin] /] 0] in [dict keys $partitions]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} continue
+    lappend arrivals [expr {($early + $late) / 2.0}]
+}
+if {![llength $arrivals]} {
+    fail "$corner: no top register has a clock arrival"
+    exit 1
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open $::env(BIST_SDF_LATENCY_OUT) w]
+puts $file [format %.4f [expr {$mean / 1000.0}]]
+close $file
+puts [format "bist_sdf: mean clock arrival of %d top registers at %s %.1f ps" [llength $arrivals] $corner $mean]

@@ -127,10 +127,11 @@ plusargs_common=()
 netlists=("$slice" "$qsched" "$bufmgr")
 if [ "$delays" = sdf ]; then
     echo "bist_sim: writing the SDF at $corner (log $build/sdf.log)"
-    if ! BIST_SDF_OUT=$build/slice_$corner.sdf BIST_SDF_CORNER=$corner BIST_SLICE_NETLIST=$slice \
+    if ! BIST_SDF_OUT=$build/slice_$corner.sdf BIST_SDF_LATENCY_OUT=$build/port_latency_$corner.txt \
+        BIST_SDF_CORNER=$corner BIST_SLICE_NETLIST=$slice \
         BIST_QSCHED_NETLIST=$qsched BIST_BUFMGR_NETLIST=$bufmgr \
         sta -no_splash -exit -threads "$threads" "$repo/scripts/bist/bist_sdf.tcl" > "$build/sdf.log" 2>&1 ||
-        ! grep -q '^bist_sdf: wrote' "$build/sdf.log"; then
+        ! grep -q '^bist_sdf: wrote' "$build/sdf.log" || ! grep -q '^bist_sdf: mean clock arrival' "$build/sdf.log"; then
         grep -E '^bist_sdf|Error|ERROR' "$build/sdf.log" | tail -5
         echo "bist_sim: FAIL, no SDF"
         exit 1
@@ -145,7 +146,7 @@ if [ "$delays" = sdf ]; then
         echo "bist_sim: FAIL, SDF not rewritten"
         exit 1
     fi
-    plusargs_common+=("+sdf=$build/slice_${corner}_icarus.sdf")
+    plusargs_common+=("+sdf=$build/slice_${corner}_icarus.sdf" "+port_latency_ns=$(cat "$build/port_latency_$corner.txt")")
     compile_options=(-gspecify -ginterconnect)
     echo "bist_sim: delays annotated from the routed layout at $corner: every cell arc, each net's latest wire delay on its driver, register-file reads at 218 ps; Icarus runs no timing checks"
 else

@@ -131,7 +131,11 @@ proc scan_group_by_clock {items} {
 # Where a chain changes clock, a latch open while the launching clock
 # is low passes the bit half a cycle later, so the skew between the two
 # trees (the gated read-data trees arrive later than the free tree) can
-# never cost hold. The latch stands beside the flop that it feeds.
+# never cost hold. The latch stands beside the flop that launches into
+# it, on that flop's clock leaf. Beside the flop that it fed, its clock
+# wire ran back to the launching tree: 97 um in the buffer manager of a
+# rebuild after routing-7, with a clock slew of 61.8 ps at TT against 60.
+# The long wire is now the latch's output, which carries shift data only.
 proc scan_lockup {block data clock inst number} {
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$number"]
     set output [odb::dbNet_create $block "scan_lockup_net_$number"]
@@ -241,7 +245,7 @@ proc scan_stitch_chains {{limit 400} {row 10.0}} {
             set inst [lindex $item 2]
             set clock [[$inst findITerm CLK] getNet]
             if {$previous_clock ne "NULL" && $clock ne $previous_clock} {
-                set previous [scan_lockup $block $previous $previous_clock $inst $lockups]
+                set previous [scan_lockup $block $previous $previous_clock $previous_inst $lockups]
                 incr lockups
                 incr chain_lockups
             }
@@ -249,6 +253,7 @@ proc scan_stitch_chains {{limit 400} {row 10.0}} {
             $si disconnect
             $si connect $previous
             set previous [[$inst findITerm QN] getNet]
+            set previous_inst $inst
             set previous_clock $clock
         }
         scan_port_output $block $scan_out $previous

@@ -95,6 +95,23 @@ module tm_bist_tb;
     #(HIGH) clk = 1'b0;
   end
 
+  // Drive and sample the ports on the chip's clock, which reaches the
+  // outside registers at the mean arrival of the top's own registers.
+  // Driven from the clock pin's edge instead, an input with a short path
+  // was taken by the edge at which it was driven.
+  real port_latency = 0.0;
+  reg  port_clk = 1'b0;
+  initial begin
+    if ($value$plusargs("port_latency_ns=%f", port_latency))
+      $display("bist_sim: ports driven and sampled %0.4f ns after the clock pin", port_latency);
+  end
+  always @(clk) begin
+    if (port_latency > 0.0)
+      port_clk <= #(port_latency) clk;
+    else
+      port_clk = clk;
+  end
+
   // delays from the layout, when the script gives them
   string sdf_file;
   initial begin
@@ -266,7 +283,7 @@ module tm_bist_tb;
   // ---------------------------------------------------------------------
   // Checks at every edge, on the values that the edge samples
 
-  always @(posedge clk) begin
+  always @(posedge port_clk) begin
     cycle <= cycle + 1;
     if (cycle % 500 == 0 && cycle > 0) $display("bist_sim: cycle %0d", cycle);
     if (cycle >= RUN_LIMIT) begin
@@ -318,7 +335,7 @@ module tm_bist_tb;
   // wait for the next edge and return at the input drive point after it
   task next_edge;
     begin
-      @(posedge clk);
+      @(posedge port_clk);
       #(DRIVE);
     end
   endtask
@@ -337,7 +354,7 @@ module tm_bist_tb;
       done_seen = 1'b0;
       waited = 0;
       while (cfg_in_ready !== 1'b1 && waited < RISE_LIMIT + 8) begin
-        @(posedge clk);
+        @(posedge port_clk);
         waited = waited + 1;
         if (waited <= SWEEP_CYCLES && (cfg_in_ready !== 1'b0 || alloc_valid !== 1'b0 || enq_ready !== 1'b0
                                        || deq_valid !== 1'b0 || cfg_out_valid !== 1'b0))
@@ -363,8 +380,8 @@ module tm_bist_tb;
       request_tag = tag;
       cfg_in_data = {opcode, target, request_tag, address, data};
       cfg_in_valid = 1'b1;
-      @(posedge clk);
-      while (cfg_in_ready !== 1'b1) @(posedge clk);
+      @(posedge port_clk);
+      while (cfg_in_ready !== 1'b1) @(posedge port_clk);
       request_cycle = cycle;
       if (opcode == WRITE && target == SEQUENCER && address == 16'h0000 && data[0] && !started) begin
         started = 1'b1;
@@ -375,8 +392,8 @@ module tm_bist_tb;
       #(DRIVE);
       cfg_in_valid = 1'b0;
       cfg_in_data = {$urandom, $urandom};
-      @(posedge clk);
-      while (cfg_out_valid !== 1'b1 && cycle - request_cycle <= RESPONSE_LIMIT + 8) @(posedge clk);
+      @(posedge port_clk);
+      while (cfg_out_valid !== 1'b1 && cycle - request_cycle <= RESPONSE_LIMIT + 8) @(posedge port_clk);
       response = cfg_out_data;
       if (cfg_out_valid !== 1'b1) begin
         fail($sformatf("no response to target %0d address 0x%04x", target, address));
@@ -434,7 +451,7 @@ module tm_bist_tb;
       sent = 0;
       for (count = 0; count < cycles; count = count + 1) begin
         alloc_ready = pool_count < 60;
-        @(posedge clk);
+        @(posedge port_clk);
         if (alloc_valid === 1'b1 && alloc_ready) begin
           pool[pool_count] = alloc_pointer;
           pool_count = pool_count + 1;
