@@ -261,7 +261,7 @@ A chain of 400 flip-flops loads in 4 us at the 100 MHz scan clock.
 
 In capture mode the read-data register of every macro keeps its shifted value, because ``test_mode`` holds its clock gate off. Macro outputs are thereby bypassed without a mux on the read path. The logic that drives the macro inputs is covered by the wrapper's three observation flip-flops, taken after the test mux and clocked only in test mode. The first captures the XOR of the address and enable inputs. The other two capture the XOR of the write-data and write-mask bits that the wrapper's caller selects, because a whole SEC-DED codeword, a duplicated link entry or a mask field of even width has constant parity and would leave its flip-flop untestable. The link memories fold the data bits of one entry and mask bits 0 and 32, the free lists the data bits of each slot and the first mask bit of each slot, and the scheduler memories all data bits and the first mask bit of each field that an update writes alone. In the scan modes the test mux selects the functional inputs. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
 
-The chains are stitched after global placement in placement order, snaking east and west in rows of 10 um. A flop's scan input is timed in every mode in which the flop is clocked, so the flop before it must be clocked in those modes too. Each chain therefore starts with flops clocked in every mode and ends with flops of one stopped class only: the observation flip-flops (stopped in func and mbist) end the last chain, and the read-data registers (stopped in capture) end the chains before it. Every scan port has a buffer between it and the chain. The routed chains are listed in ``doc/test_maps.rst``, which ``scripts/scan/chain_map.tcl`` writes.
+The chains are stitched after global placement in placement order, snaking east and west in rows of 10 um. A flop's scan input is timed in every mode in which the flop is clocked, so the flop before it must be clocked in those modes too. Each chain therefore starts with flops clocked in every mode and ends with flops of one stopped class only: the observation flip-flops (stopped in func and mbist) end the last chain, and the read-data registers (stopped in capture) end the chains before it. Where a chain passes from one clock gate's registers to another's, a lockup latch (``scan_lockup_N``, a ``DLLx1``) clocked by the launching tree and open while that clock is low passes the bit half a cycle later, so the skew between the two trees never costs shift hold. The latch is placed beside the flop that launches into it, on the same clock leaf, and the long wire is the latch's output, which carries shift data only. Placed beside the flop that it feeds instead, one latch in the buffer manager drew a clock wire 97 um back to its launching tree and reached a clock slew of 61.8 ps at TT against 60 ps. Every scan port has a buffer between it and the chain. The routed chains are listed in ``doc/test_maps.rst``, which ``scripts/scan/chain_map.tcl`` writes.
 
 Floorplan
 ---------

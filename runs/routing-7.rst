@@ -235,6 +235,20 @@ Own checks
    * - Hand-off views (``make handoff``)
      - pass: all 34 views written with a manifest naming commit c18fcb4 and run routing-7; the pin-order file of 405 signal pins matches; loaded in a fresh OpenROAD session, the slice's abstract and Liberty time ``enq_data[0]`` to its register with setup 351.4 ps and hold 131.5 ps at slow, 465.2 ps and 58.9 ps at fast
 
+After the run: BIST bench and lockup latches
+--------------------------------------------
+
+The BIST bench now drives and samples the slice's ports on a copy of the clock delayed by the mean clock arrival at the top's registers, which the STA session that writes the SDF reports (commit 39ea4b8). That session first read 843.6 ps, because with ``test_mode`` free the root mux passes ``clk`` on its select path too and the late arrivals came out 440 ps over the early ones; with the mux held on ``clk``, as in the mbist mode, it reads 633.7 ps at SS (flat timing, with the 5% derates, 647.9 ps). ``scripts/bist/bist_sim.sh`` on this run's netlists with the SDF at SS then passes both runs:
+
+.. code-block:: text
+
+   bist_sim: pass run PASS, 32 macros pass, 0 fail, BIST 1293 cycles, run 2307 cycles, clock pin to test_bist_done 1.056 ns
+   bist_sim: [fault] 2 of 32 macros failed, 2 expected to
+   bist_sim: fault run PASS, 30 macros pass, 2 fail, BIST 1293 cycles, run 2307 cycles, clock pin to test_bist_done 1.056 ns
+   bist_sim: PASS (pass fault)
+
+The failure in the run was therefore the bench's own port timing, as suspected. The lockup latch whose clock slew reached 61.8 ps in the rebuild above stood beside the flop that it fed, 97 um from its launching tree's leaf. The chains now place each latch beside the flop that launches into it. On a copy of that rebuild from global placement to global routing, the worst latch clock slew at SS fell from 64.1 to 21.4 ps and the worst clock pin slew of the block from 64.1 to 28.7 ps, with setup +10.4 ps and hold +15.0 ps at global routing (+13.4 and +14.6 ps before).
+
 Next
 ----
 

@@ -506,7 +506,7 @@ if {$bist_source ne ""} {
     lassign [dict get $bist run fault] fault_verdict fault_cycles fault_register fault_total
     set delays [dict get $bist delays]
     if {[lindex $delays 0] eq "sdf"} {
-        set delay_text "with delays annotated from an SDF that STA wrote at [string toupper [lindex $delays 1]] from the routed netlists and their parasitics. Icarus Verilog cannot place the interconnect paths of the whole slice in useful time, so each net's latest wire delay is added to its driver's output, and the register files read at their Liberty delay of 218 ps. Icarus runs no timing checks, so a setup or hold miss shows only where it changes a captured value, and the margins rest on the sign-off timing of the mbist mode"
+        set delay_text "with delays annotated from an SDF that STA wrote at [string toupper [lindex $delays 1]] from the routed netlists and their parasitics. Icarus Verilog cannot place the interconnect paths of the whole slice in useful time, so each net's latest wire delay is added to its driver's output, and the register files read at their Liberty delay of 218 ps. Icarus runs no timing checks, so a setup or hold miss shows only where it changes a captured value, and the margins rest on the sign-off timing of the mbist mode. The testbench drives and samples the ports on a copy of the clock delayed by the mean clock arrival at the top's registers, which the same STA session reports, because the chip clocks the slice's ports at that point (integration notes, Clock)"
     } else {
         set delay_text "with zero-delay cell models and no annotated delays, so the speed of the mbist mode rests on the sign-off timing of that mode at 1.0667 ns"
     }
