@@ -4,69 +4,69 @@ Grenfell-TM is one egress traffic manager slice of a 12.8 Tb/s switch. It keeps 
 
 ![Routed slice](doc/images/tm_slice_routed.png)
 
-The picture is the routed top level of run routing-7, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
+The picture is the routed top level of run routing-8, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
 
 ## Status
 
-**Not signed off.** In the latest full run, tm_qsched passes `signoff run`, tm_bufmgr misses setup by 2.1 ps on two endpoints, and tm_slice passes every check of its own but fails its level check, which reads the buffer manager's report.
+**`signoff run` passes at every level, but the slice is not signed off**, because three of the project's own checks still fail on the same run: flat timing, the clock report and the buffer manager's clock tree shift.
+
+The latest run is routing-8 (runs/routing-8.rst): `make signoff` from a clean clone of commit 39ea4b8, in one start, 2 hours 44 minutes. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run. Its verdicts:
+
+- tm_qsched: **SIGNOFF PASS**, 27 checks passed: setup +10.5 ps, hold +10.5 ps, port skew 21.0 ps.
+- tm_bufmgr: **SIGNOFF PASS**, 27 checks passed: setup +20.2 ps, hold +9.1 ps, port skew 37.4 ps.
+- tm_slice: **SIGNOFF PASS**, 29 checks passed, levels included: setup +24.5 ps, hold +34.1 ps, port skew 13.3 ps.
+
+What routing-8 closed:
+
+- tm_bufmgr setup (-2.1 ps in routing-7). Each partition's register tree and register-file tree now hang on one buffer at the clock pin, so sign-off's clock port driver sits on a common path, and the hold and timing ECOs take their 10 ps margins in ps and time with that driver.
+- The buffer manager's lockup-latch clock slew (61.8 ps in a rebuild, limit 60): each scan lockup latch now stands beside the flop that launches into it; the worst clock slew is 26.3 ps.
+- Memory BIST on the routed netlists with SDF delays at SS: both runs pass. The bench now drives and samples the ports on a clock delayed by the mean clock arrival at the top's registers, as the chip does.
+- tm_qsched's tree shift (+6.1 ps at SS, limit 10 ps).
+
+What is open (signoff/pending):
+
+- Flat timing fails setup by 13.9 ps at SS (func and mbist) on the top's grant register into `u_qsched3`, through three of the top's hold buffers (145 ps). The top adds them against the hold check of the scheduler's fast view, while flat hold is +10.2 ps at worst. The cross-partition paths pass for all four schedulers.
+- Clock report: the flat spread of clock arrivals is 143.2 ps at SS and 124.0 ps at FF against the plan's 100 ps. The top's registers are clocked about 85 ps before the partitions' registers, because the top's clock balance works on placement estimates that miss each branch by a different amount (runs/routing-8.rst, Clock balance of the top). tm_bufmgr skew is 65.2 ps against 60 ps.
+- Tree shift: the buffer manager's gated trees land up to 33.0 ps later against the free tree than the tree estimate gave, against the hold ECO's 10 ps margin.
 
 **Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
 
-The latest run is routing-7 (runs/routing-7.rst): `make signoff` from a clean clone of commit c18fcb4, in one start, 3 hours 22 minutes. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run unless the row names another. Its verdicts:
-
-- tm_qsched: **SIGNOFF PASS**, 27 checks passed, in the run itself.
-- tm_bufmgr: SIGNOFF FAIL, slack only: setup -2.1 ps at SS on 2 of 10,925 endpoints (`bist_address[3]` into a bank-2 collar register).
-- tm_slice: SIGNOFF FAIL, levels only, 28 checks passed: setup +12.3 ps, hold +22.5 ps, port skew 35.1 ps.
-
-What routing-7 closed:
-
-- tm_bufmgr clocks: port skew 94.1 ps in routing-6, 42.3 ps now. Global routing now has the whole capacity of M5 and M6 in the buffer manager, and the clock net that went 151.6 um around bank 3's channel stays in its own.
-- tm_slice clocks: port skew 144.6 ps in routing-6, 35.1 ps now, with the hold ECO's trim of the channel clock chain kept after its SLVT swaps.
-
-What is open:
-
-- tm_bufmgr setup, -2.1 ps. The flow read +8.7 ps. It leaves off the driving cell that sign-off holds the clock port to, and the register tree and the register-file tree part at the clock pin, so the driver's early and late delays count against port paths. Since the run (commits f514d0f and 98a6c64) the flow hangs both trees on one buffer at the clock pin: at global routing the buffer manager then reads +7.3 ps with or without the driver, against +10.8 and +1.0 ps before. A rebuild of the buffer manager with that buffer met setup at sign-off but missed hold by 1.5 ps on one scan input and clock slew by 1.8 ps on one lockup latch (runs/routing-7.rst). No full run has the change yet.
-- Flat timing (scripts/flow/flat_timing.sh, run again on routing-7's results after commit 9ca7661, which counts the port budgets from the top's own registers as sign-off does) fails setup by 29.9 ps (func and mbist) from `u_port_selector.grant_queue[4]` into `u_qsched3`; hold passes in every mode (+5.7 ps at FF). The cross-partition paths pass for all four schedulers (candidate +70.3 ps at worst).
-- Clock report: the flat spread of clock arrivals is 178.9 ps at SS against the plan's 100 ps, since the top's registers are clocked about 90 ps before the partitions'; tm_bufmgr skew 67.0 ps against 60 ps.
-- Tree shift: tm_qsched +11.5 ps and tm_bufmgr +44.4 ps at SS against the hold ECO's 10 ps margin.
-- Memory BIST on the routed netlists with SDF delays: March C- completes on all 32 macros in 1,293 cycles with no failure, but every configuration response that the bench reads mismatches its request, in both runs. Routing-6 passed the same bench. The likely cause, not yet confirmed by a run, is the bench's own timing: it drives the inputs 426.7 ps after the edge at the clock pin, and the top's registers are now clocked 647.9 ps after that edge at SS (523.1 ps in routing-6), so inputs with short paths are taken a cycle early. The integration notes have the chip clock the slice's ports at that mean arrival, which the bench does not yet model.
-- The hold and timing ECOs took their 10 ps margins in the wrong unit, so they repaired hold and swapped for setup only below 0 ps. Fixed after the run (commit 418811a), with the hold ECO now timing as sign-off does, clock driver included. Run again on routing-7's routed buffer manager, it took setup from +2.7 to +20.0 ps and hold at FF from +4.2 to +10.2 ps in the flow's timing, and `signoff run` on that block passed every slack item (setup +20.0 ps, hold +7.6 ps) and every other check but the stale pending row and the record of the run's figures. Not yet in a full run.
-
 The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change.
 
-`make handoff` wrote the 34 views of every level with a manifest in routing-7 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 351.4 ps and hold 131.5 ps at slow.
+`make handoff` wrote the 34 views of every level with a manifest in routing-8 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 306.1 ps and hold 113.7 ps at slow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-7 |
-| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-7 |
-| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-7 |
+| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-8 |
+| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-8 |
+| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-8 |
 | Grant to next head back from link memory | 6 cycles | 4 (by the pipeline, edges 1 to 5) | doc/plan.rst, bench single_queue |
-| March C- on all 32 macros | 20,000 cycles | 1,293 on the RTL bench; on the routing-7 netlists with SDF delays the BIST completes in 1,293 cycles but the bench's configuration reads fail | signoff bench, scripts/bist/bist_sim.sh, routing-7 |
-| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-7 |
-| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-7 |
-| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-7 |
-| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +1.1 ps; tm_bufmgr -2.1 ps; tm_slice +12.3 ps | signoff slack, routing-7 |
-| Hold at SS and FF, all modes | 0 | tm_qsched +8.0 ps; tm_bufmgr +1.7 ps; tm_slice +22.5 ps | signoff slack, routing-7 |
-| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.41%; tm_slice 0.91% | signoff ir, routing-7 |
-| Partition drop plus top drop, each rail | 3% | 1.37% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-7 |
-| Power at TT | (none) | tm_qsched 20.78 mW and tm_bufmgr 135.96 mW with the register files at Liberty power; tm_slice 106.0 mW with them at the specification's estimates | signoff power, routing-7 |
-| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-7 |
-| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 18.2 ps; tm_bufmgr 42.3 ps; tm_slice 35.1 ps | signoff clocks, routing-7 |
-| Gated clock trees against the free tree, routed against the estimate | 10 ps (the hold ECO's margin) | tm_qsched +11.5 ps; tm_bufmgr +44.4 ps at SS | scripts/flow/tree_shift.sh, routing-7 |
-| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 246.8 and 39.7 ps; tm_bufmgr 321.3 and 67.0 ps at SS | scripts/flow/clock_report.sh, routing-7 |
-| Spread of clock arrivals, flat | 100 ps (plan) | 178.9 ps at SS, 117.7 ps at FF | scripts/flow/clock_report.sh, routing-7 |
-| Slew | 320 ps | tm_qsched 289.0 ps; tm_bufmgr 303.9 ps; tm_slice 209.8 ps | signoff electrical, routing-7 |
-| SLVT share of cells | at most 28% | 7.7% of the whole slice | scripts/flow/check_targets.sh, routing-7 |
-| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-7 |
-| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-7 |
-| Flat timing across the levels with extracted parasitics | 0 | setup -29.9 ps (func, SS, the top's grant register into `u_qsched3`), hold +5.7 ps at FF; the cross-partition paths +70.3 ps at worst | scripts/flow/flat_timing.sh at 9ca7661 on routing-7's results |
-| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-7 |
-| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-7 |
-| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-7 |
-| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-7 |
+| March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routed netlists with SDF delays at SS, pass and fault runs | signoff bench, scripts/bist/bist_sim.sh, routing-8 |
+| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-8 |
+| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-8 |
+| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-8 |
+| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +10.5 ps; tm_bufmgr +20.2 ps; tm_slice +24.5 ps | signoff slack, routing-8 |
+| Hold at SS and FF, all modes | 0 | tm_qsched +10.5 ps; tm_bufmgr +9.1 ps; tm_slice +34.1 ps | signoff slack, routing-8 |
+| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.47%; tm_slice 0.91% | signoff ir, routing-8 |
+| Partition drop plus top drop, each rail | 3% | 1.37% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-8 |
+| Power at TT | (none) | tm_qsched 20.93 mW and tm_bufmgr 135.74 mW with the register files at Liberty power; tm_slice 105.97 mW with them at the specification's estimates | signoff power, routing-8 |
+| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-8 |
+| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 21.0 ps; tm_bufmgr 37.4 ps; tm_slice 13.3 ps | signoff clocks, routing-8 |
+| Clock slew at TT | 60 ps | tm_qsched 25.0 ps; tm_bufmgr 26.3 ps; tm_slice 33.5 ps | signoff clocks, routing-8 |
+| Gated clock trees against the free tree, routed against the estimate | 10 ps (the hold ECO's margin) | tm_qsched +6.1 ps; tm_bufmgr +33.0 ps at SS | scripts/flow/tree_shift.sh, routing-8 |
+| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 231.1 and 38.4 ps; tm_bufmgr 314.9 and 65.2 ps at SS | scripts/flow/clock_report.sh, routing-8 |
+| Spread of clock arrivals, flat | 100 ps (plan) | 143.2 ps at SS, 124.0 ps at FF | scripts/flow/clock_report.sh, routing-8 |
+| Slew | 320 ps | tm_qsched 284.3 ps; tm_bufmgr 295.4 ps; tm_slice 189.3 ps | signoff electrical, routing-8 |
+| SLVT share of cells | at most 28% | 7.9% of the whole slice | scripts/flow/check_targets.sh, routing-8 |
+| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-8 |
+| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-8 |
+| Flat timing across the levels with extracted parasitics | 0 | setup -13.9 ps (func and mbist, SS, the top's grant register into `u_qsched3`), hold +10.2 ps at FF; the cross-partition paths +35.2 ps at worst | scripts/flow/flat_timing.sh, routing-8 |
+| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-8 |
+| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-8 |
+| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-8 |
+| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-8 |
 
-The main branch has moved on since routing-7: the clock pin buffer in each partition, the hold ECO's margins in ps and its timing with sign-off's clock driver, and flat timing's port reference. The next run is the first with all of them. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
+The figures come from commit 39ea4b8; the commits after it change only records, documents and the BIST map. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
