@@ -68,6 +68,20 @@ proc slvt_twin {inst} {
     return $twin_master
 }
 
+# A path's pins start at the launching clock. Its tree keeps its cells:
+# in routing-8 the swaps took 29 of the top's 90 clock cells to SLVT,
+# the root mux and its delay buffers among them, and the top's registers
+# came out about 85 ps before the partitions' (12 cells in the buffer
+# manager, 23 in the scheduler).
+proc eco_drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Swap down to 10 ps of slack, not to zero: in routing-4 the scheduler
 # read +3.1 ps here and -4.4 ps in sign-off, which takes its port
 # budgets from the tree and its own extraction
@@ -83,7 +97,7 @@ for {set round 0} {$round < 100} {incr round} {
             set slash [string last / $name]
             if {$slash < 0} continue
             set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} continue
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [eco_drives_clock $inst]} continue
             set twin [slvt_twin $inst]
             if {$twin eq "NULL"} continue
             $inst swapMaster $twin
