@@ -178,9 +178,59 @@ The flat spread comes mostly from the top's own registers, which are clocked bef
 
 The estimates are off by different amounts on each branch, from -28 to -85 ps at placement and -63 to -97 ps at global routing. The balance's steps are coarse as well: in routing 7 a ``BUFx2`` before a partition pin moved that partition by 11 to 87 ps and moved the others too, and two partitions ended 26 ps past the target. Against the top's registers, the global-route estimate is right within 5 ps for ``u_qsched0``, ``u_qsched1`` and ``u_bufmgr`` and 33 ps late for ``u_qsched2`` and ``u_qsched3``.
 
+Clock cells in the timing ECO's swaps
+-------------------------------------
+
+After the run, the clock path of the top's registers was compared between the stages. Up to the fill cells the root mux and its delay buffers are LVT; in the routed database after the ECOs they are SLVT. The timing ECO swaps every cell on the paths under 10 ps of setup slack, and a path's pins start at the launching register's clock, so it took the tree's cells too. The hold ECO already kept them out of its own swaps. Clock-driving cells with an SLVT master, before and after the ECOs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock-driving cells
+     - SLVT before the ECOs
+     - SLVT after
+   * - ``tm_slice``
+     - 93 (90 after the hold ECO's trim)
+     - 1
+     - 29, the root mux and the delay buffers before the register tree among them
+   * - ``tm_qsched``
+     - 233
+     - 0
+     - 23
+   * - ``tm_bufmgr``
+     - 636
+     - 0
+     - 12, the pin buffer and the upper levels of the free register tree (``clkbuf_regs_0_clk``, ``clkbuf_0_clk_regs`` and below)
+
+In the buffer manager the swaps sped up the free tree and none of the gated trees' own buffers, which is the direction of its tree shift (every gated tree later against the free tree, by 12.3 to 33.0 ps) and of its skew. At the top they sped up the long common path to the top's registers more than the partitions' branches. On the top's routed database, the same measurement as above with the flow's extraction gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch, SS
+     - Placement estimate after the tree (the balance's view)
+     - Routed, with the ECO's clock swaps
+     - Routed, the ECO run again without them
+   * - Top's registers
+     - 621.2
+     - 485.5
+     - 587.4
+   * - ``u_qsched0`` to ``u_qsched3``
+     - 635.7, 625.1, 639.5, 639.9
+     - 524.8, 538.9, 570.3, 545.3
+     - 614.2, 602.9, 646.9, 645.5
+   * - ``u_bufmgr``
+     - 650.6
+     - 550.9
+     - 615.2
+
+Without the clock swaps the top's registers lie 16 to 60 ps before the partitions' rather than 40 to 85 ps. The rest is the estimate's error, mostly on ``u_qsched2`` and ``u_qsched3``. Commit afd275f keeps clock-driving and dont-touch cells out of the timing ECO's swaps. Run again on this run's routed scheduler, it reaches 0 ps of setup with 888 swaps in 9 rounds (892 in 5 before), and the top needs 31 swaps instead of 138; its hold at FF then stays at -49.1 ps for the hold ECO to repair.
+
 Next
 ----
 
+- Run ``make signoff`` with the clock cells kept out of the timing ECO's swaps (routing 9, started from commit afd275f), and see how the flat spread, the buffer manager's tree shift and skew and the flat setup path move.
 - Balance the top's registers against the partitions on the routed database, as a scripted stage before the hold ECO: delay the top's register tree by the measured difference and take out the balance buffers that the routed result does not need, then let the hold ECO repair what the move leaves. This answers the flat spread and should take the top's hold buffers off the grant path.
 - Find why ``tm_qsched``'s fast view asks more hold of the grant input than the flat design needs.
 - Reduce the buffer manager's gated-tree shift (+33.0 ps at SS), whose skew of 65.2 ps is the rest of the clock report's miss.

@@ -26,8 +26,10 @@ What routing-8 closed:
 What is open (signoff/pending):
 
 - Flat timing fails setup by 13.9 ps at SS (func and mbist) on the top's grant register into `u_qsched3`, through three of the top's hold buffers (145 ps). The top adds them against the hold check of the scheduler's fast view, while flat hold is +10.2 ps at worst. The cross-partition paths pass for all four schedulers.
-- Clock report: the flat spread of clock arrivals is 143.2 ps at SS and 124.0 ps at FF against the plan's 100 ps. The top's registers are clocked about 85 ps before the partitions' registers, because the top's clock balance works on placement estimates that miss each branch by a different amount (runs/routing-8.rst, Clock balance of the top). tm_bufmgr skew is 65.2 ps against 60 ps.
-- Tree shift: the buffer manager's gated trees land up to 33.0 ps later against the free tree than the tree estimate gave, against the hold ECO's 10 ps margin.
+- Clock report: the flat spread of clock arrivals is 143.2 ps at SS and 124.0 ps at FF against the plan's 100 ps. The top's registers are clocked about 85 ps before the partitions' registers. Most of it comes from the timing ECO, which swapped 29 of the top's clock cells to SLVT, the root mux and the delay buffers before the top's register tree among them; the rest from the top's clock balance, which works on placement estimates that miss each branch by a different amount (runs/routing-8.rst). tm_bufmgr skew is 65.2 ps against 60 ps.
+- Tree shift: the buffer manager's gated trees land up to 33.0 ps later against the free tree than the tree estimate gave, against the hold ECO's 10 ps margin. The timing ECO swapped 12 cells of the free register tree to SLVT, which moves it in that direction.
+
+Since routing-8, commit afd275f keeps the clock tree's cells out of the timing ECO's swaps. No full run with it is recorded yet; on routing-8's routed top it leaves the top's registers 16 to 60 ps before the partitions' rather than 40 to 85 ps.
 
 **Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
 
@@ -66,7 +68,7 @@ The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has f
 | Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-8 |
 | Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-8 |
 
-The figures come from commit 39ea4b8; the commits after it change only records, documents and the BIST map. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
+The figures come from run routing-8 at commit 39ea4b8. The commits after it change records, documents and the BIST map, and one flow script: the timing ECO, which now keeps clock cells out of its swaps (afd275f). Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
