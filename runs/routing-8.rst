@@ -137,7 +137,28 @@ The failing path is the one of routing 7, from the top's grant register into ``u
                          501.8 1568.4   clock network delay (propagated)
                                -13.9   slack (VIOLATED)
 
-The top inserts them against the hold check that ``tm_qsched``'s fast view puts on that input pin. Flat, the same path meets hold with room: the worst flat hold in func is +30.3 ps at SS and +10.2 ps at FF in mbist, on other paths. Why the view asks for more hold than the flat design needs on this pin was not found in this run.
+The repair at global routing inserted them (they are absent from the tree database and present in the global-route database). Flat, the path would meet hold without them: the worst flat hold in func is +30.3 ps at SS and +10.2 ps at FF in mbist, on other paths. The global-route estimate reads the eastern schedulers' clocks far later than they come out, in ps at SS (the mean of the top's registers; each partition as its pin plus its view's tree latency):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Global route estimate
+     - Routed, the ECO without clock swaps
+   * - Top's registers
+     - 650.6
+     - 587.4
+   * - ``u_qsched0``, ``u_qsched1``
+     - 684.3, 674.7
+     - 614.2, 602.9
+   * - ``u_qsched2``, ``u_qsched3``
+     - 766.0, 763.2
+     - 646.9, 645.5
+   * - ``u_bufmgr``
+     - 681.6
+     - 615.2
+
+At global routing ``u_qsched3``'s registers read 113 ps after the top's, against 58 ps routed, so an input of ``u_qsched3`` fed from the top looked short of hold by some 55 ps more than it is.
 
 Clock balance of the top
 ------------------------
@@ -232,5 +253,5 @@ Next
 
 - Run ``make signoff`` with the clock cells kept out of the timing ECO's swaps (routing 9, started from commit afd275f), and see how the flat spread, the buffer manager's tree shift and skew and the flat setup path move.
 - Balance the top's registers against the partitions on the routed database, as a scripted stage before the hold ECO: delay the top's register tree by the measured difference and take out the balance buffers that the routed result does not need, then let the hold ECO repair what the move leaves. This answers the flat spread and should take the top's hold buffers off the grant path.
-- Find why ``tm_qsched``'s fast view asks more hold of the grant input than the flat design needs.
+- Find why global routing reads the clock nets to ``u_qsched2`` and ``u_qsched3`` about 55 ps slower than they route, since its repair then buffers their inputs for hold that the routed design does not need.
 - Reduce the buffer manager's gated-tree shift (+33.0 ps at SS), whose skew of 65.2 ps is the rest of the clock report's miss.
