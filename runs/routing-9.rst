@@ -53,7 +53,13 @@ Top level
 
 The clock balance added 5 delay buffers and left the top's registers at 648.3 ps against 647.5 to 661.1 ps for the partitions on placement estimates. The routed top read -28.9 ps of setup before the swaps and met the 10 ps margin with 51 swaps, none of them on the clock tree. The hold ECO took three of six delay buffers out of the northern channel group (22 registers, 79.6 ps after the top's mean) and repaired hold at FF from -29.5 ps to +14.2 ps (-40.0 ps before its repair in routing 8), with setup +12.5 ps.
 
-At the top, ``signoff run`` passed every check up to and including LVS (slack, clocks, electrical, ir, routing and the rest) by the time this record was written; DRC was still running.
+``signoff run`` on the top:
+
+.. code-block:: text
+
+   SIGNOFF PASS tm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +12.5 ps (+24.5 in routing 8), hold +14.8 ps (+34.1), port skew 36.1 ps (13.3), clock skew 58.0 ps, worst clock slew 42.5 ps at TT, drop 0.90%, power 105.49 mW, and a mean clock arrival of 578.0 ps at SS (455.8). The run therefore gives SIGNOFF PASS at all three levels again. The floorplan and scan target checks passed at all three levels.
 
 Own checks, run outside the run's sequence
 ------------------------------------------
@@ -90,7 +96,7 @@ Without the clock swaps the flat spread did not shrink. At SS the top's register
 Not yet read
 ------------
 
-When this record was written the run had still to finish the top's DRC, the floorplan and scan target checks, the scan simulation, the four-state simulation, its own flat timing and clock report, the tree shift check, the target check, the hand-off views and the memory BIST on the routed netlists. Their results are not recorded here.
+When this record was written the run had still to finish the scan simulation, the four-state simulation, its own flat timing and clock report, the tree shift check, the target check, the hand-off views and the memory BIST on the routed netlists. Their results are not recorded here, and the run's figures in ``runs/signoff.csv`` and the slice's power table were not taken into the repository, which keep those of routing 8.
 
 Next
 ----
