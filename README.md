@@ -26,7 +26,7 @@ What routing-8 closed:
 What is open (signoff/pending):
 
 - Flat timing fails setup by 13.9 ps at SS (func and mbist) on the top's grant register into `u_qsched3`, through three of the top's hold buffers (145 ps). The repair at global routing adds them, because the global-route estimate reads `u_qsched3`'s clock 55 ps later against the top's than it routes; flat hold is +10.2 ps at worst. The cross-partition paths pass for all four schedulers.
-- Clock report: the flat spread of clock arrivals is 143.2 ps at SS and 124.0 ps at FF against the plan's 100 ps. The top's registers are clocked about 85 ps before the partitions' registers. Most of it comes from the timing ECO, which swapped 29 of the top's clock cells to SLVT, the root mux and the delay buffers before the top's register tree among them; the rest from the top's clock balance, which works on placement estimates that miss each branch by a different amount (runs/routing-8.rst). tm_bufmgr skew is 65.2 ps against 60 ps.
+- Clock report: the flat spread of clock arrivals is 143.2 ps at SS and 124.0 ps at FF against the plan's 100 ps. The top's registers are clocked about 85 ps before the partitions' registers. The timing ECO had swapped 29 of the top's clock cells to SLVT, the root mux and the delay buffers before the top's register tree among them, but without those swaps (routing-9) the spread did not shrink: every partition branch comes out later against the top's registers than the clock balance's placement estimate gave, the eastern schedulers by far the most (runs/routing-8.rst, runs/routing-9.rst). tm_bufmgr skew is 65.2 ps against 60 ps.
 - Tree shift: the buffer manager's gated trees land up to 33.0 ps later against the free tree than the tree estimate gave, against the hold ECO's 10 ps margin. The timing ECO swapped 12 cells of the free register tree to SLVT, which moves it in that direction.
 
 Since routing-8, commit afd275f keeps the clock tree's cells out of the timing ECO's swaps. Run routing-9 at that commit was still running when these lines were written, and runs/routing-9.rst records what it had reached: SIGNOFF PASS at all three levels again (setup +10.0, +13.1 and +12.5 ps), and, from the project's scripts run beside it, the buffer manager's tree shift down to +13.9 ps, flat setup -9.0 ps and a flat spread of 151.4 ps. The eastern schedulers' clock branches now dominate the spread. The table below stays on routing-8, the last complete run.
