@@ -200,7 +200,7 @@ Each partition's register tree and register-file tree hang on one buffer at its 
 
 The top's registers sit in the band, except 25 BIST sequencer registers in the channels beside the buffer manager. Left in the band's tree, they drew branches up those channels, and the top's registers spread 230 ps at the tree stage in routing-5. They are therefore clocked through a buffer of their own for each channel, which the tree builder balances as one sink. The builder balanced the northern group with a chain of eight delay buffers, which came out 82 ps after the mean of the top's registers on placement estimates and 153 ps after it routed, since the chain's wires run up the channel. The hold ECO on the routed database therefore measures each group against the mean of the top's registers with the extracted parasitics, and takes delay buffers out of the chain nearest the group's buffer until the group is within half a buffer's delay of the mean; on a copy of run routing-5 it took six of eight out. In run routing-6 the repair that carried the trim took setup from +7.1 to -2.5 ps, through one net rerouted heavier on a partition-to-top path, and was refused, so the ECO now swaps the cells of every path under 10 ps of setup slack to their SLVT twins on the repaired block before it judges the repair; on a copy of the routing-6 top it was then kept, with port skew 16.5 ps.
 
-The routed ECOs keep the tree's cells as the tree stage built them. Their SLVT swaps skip every cell that drives a clock net, because a swap there moves one branch against the others after the balance. In run routing-8 the timing ECO still swapped the cells on its paths' launching clocks, and the top's registers came out about 85 ps before the partitions' registers.
+The routed ECOs keep the tree's cells as the tree stage built them. Their SLVT swaps skip every cell that drives a clock net, because a swap there moves one branch against the others after the balance. In run routing-8 the timing ECO still swapped the cells on its paths' launching clocks, 29 of them at the top and 12 in the buffer manager's free tree, whose gated trees then came out up to 33.0 ps late against it.
 
 .. list-table:: Modes
    :header-rows: 1
