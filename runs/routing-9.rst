@@ -59,7 +59,7 @@ The clock balance added 5 delay buffers and left the top's registers at 648.3 ps
 
    SIGNOFF PASS tm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Setup +12.5 ps (+24.5 in routing 8), hold +14.8 ps (+34.1), port skew 36.1 ps (13.3), clock skew 58.0 ps, worst clock slew 42.5 ps at TT, drop 0.90%, power 105.49 mW, and a mean clock arrival of 578.0 ps at SS (455.8). The run therefore gives SIGNOFF PASS at all three levels again. The floorplan and scan target checks passed at all three levels.
+Setup +12.5 ps (+24.5 in routing 8), hold +14.8 ps (+34.1), port skew 36.1 ps (13.3), clock skew 58.0 ps, worst clock slew 42.5 ps at TT, drop 0.90%, power 105.49 mW, and a mean clock arrival of 578.0 ps at SS (455.8). The run therefore gives SIGNOFF PASS at all three levels again. The floorplan and scan target checks passed at all three levels, the scan shift and capture simulation passed (84 chains, longest 316), and the four-state simulation passed.
 
 Own checks, run outside the run's sequence
 ------------------------------------------
@@ -96,7 +96,7 @@ Without the clock swaps the flat spread did not shrink. At SS the top's register
 Not yet read
 ------------
 
-When this record was written the run had still to finish the scan simulation, the four-state simulation, its own flat timing and clock report, the tree shift check, the target check, the hand-off views and the memory BIST on the routed netlists. Their results are not recorded here, and the run's figures in ``runs/signoff.csv`` and the slice's power table were not taken into the repository, which keep those of routing 8.
+When this record was written the run had still to finish its own flat timing and clock report, the tree shift check, the target check, the hand-off views and the memory BIST on the routed netlists. Their results are not recorded here, and the run's figures in ``runs/signoff.csv`` and the slice's power table were not taken into the repository, which keep those of routing 8.
 
 Next
 ----
