@@ -38,6 +38,12 @@ puts "cts: $macro_buffers register files clocked through a buffer of their own"
 # up those channels, and the top's registers spread 230 ps at the tree
 # stage in routing-5. Behind a buffer of their own they are balanced as
 # one sink, as the register files are.
+# Place that buffer in the band at the foot of its channel. The builder
+# centres its tree on the sinks, and with this one at the north end of
+# the row the partitions' tree stood in the channel beside u_qsched2 at
+# half the row's height. Its branch to u_qsched2 and u_qsched3 then
+# crossed that partition by a detour, 65 ps of wire after routing that
+# the placement estimate read as 9 ps (routing-9).
 if {$::env(DESIGN_NAME) eq "tm_slice"} {
     set row_bottom {}
     foreach inst [$block getInsts] {
@@ -89,16 +95,13 @@ if {$::env(DESIGN_NAME) eq "tm_slice"} {
         [$buffer findITerm A] connect $clock_net
         [$buffer findITerm Y] connect $net
         set xs 0
-        set ys 0
         foreach inst $group {
             set iterm [$inst findITerm CLK]
             $iterm disconnect
             $iterm connect $net
-            lassign [$inst getLocation] x y
-            set xs [expr {$xs + $x}]
-            set ys [expr {$ys + $y}]
+            set xs [expr {$xs + [lindex [$inst getLocation] 0]}]
         }
-        $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+        $buffer setLocation [expr {$xs / [llength $group]}] [expr {$row_bottom - 2 * $dbu}]
         $buffer setPlacementStatus PLACED
         puts "cts: [llength $group] registers north of the band behind clkbuf_north_$north_buffers"
         incr north_buffers
