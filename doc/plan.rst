@@ -190,15 +190,17 @@ Clocks, modes and reset
 
 The slice has one functional clock, ``clk``, at 1.0667 ns. The scan clock ``scan_clk`` runs at 10 ns and is selected at the clock root by ``test_mode`` through a clock mux wrapper. No clock is asynchronous to another. A partition's clock port is ``clk`` in every mode.
 
-The clock mux sits at the centre of the band. The top tree drives the five partition clock pins and the top's own registers, each partition builds its own tree from its clock pin, and the top balances to the partitions' insertion delay.
+The clock mux sits at the centre of the band. The top tree drives the five partition clock pins and the top's own registers, each partition builds its own tree from its clock pin, and the top balances to the partitions' insertion delay. Each partition's hand-off writes the least and greatest insertion delay of its registers and register-file clock pins beside its timing views (``build/flow/handoff/NAME_clock.txt``, by ``scripts/flow/clock_insertion.tcl``), and after the tree the top adds delay buffers in front of partition clock pins and of its own register tree until the middle of every level's range of arrivals lines up on placement estimates. The flat spread is then about the widest level's own range. The timing views' minimum and maximum tree latency are not used for this, because they missed the registers' range by 14 to 20 ps (197.7 to 239.7 ps in the scheduler's view against 213.4 to 251.7 ps measured, run routing-9).
 
 The trees are built at the slow corner and judged on the routed design with extracted parasitics, at SS for insertion delay and at SS and FF for skew. Each partition's tree must reach its registers and macro clock pins within 350 ps of its clock pin, with at most 60 ps of skew among them. Flat across the slice, the arrivals at every register and macro clock pin must lie within 100 ps of each other, so the top's tree delays its own registers by about one partition insertion delay. Skew here is the spread of arrival times, which is what the cross-partition paths see.
+
+The tree builder balances clock gates and register-file buffers as sinks, without the trees behind them. In the buffer manager the 24 read-data clock gates saw their clock from 166.6 to 205.3 ps on the tree estimate while each gated tree took 106 to 118 ps, so the gated registers spread by the gates' 39 ps alone (run routing-9). After the tree, ``flow/hooks/partition_clock_balance.tcl`` therefore puts delay buffers in front of each clock gate and of each leaf buffer outside the gated trees, sized from below to each point's deficit against the latest sink. On a copy of routing 9's buffer manager it took the sinks from 268.4 to 319.6 ps to 291.8 to 322.1 ps on the tree estimate, and from 74.0 to 51.4 ps of spread at global routing, with 131 buffers. The scheduler, at 36.9 ps of skew, does without it.
 
 The buffer manager's register files and clock gates form one tree of their own, 72 sinks across four bank stripes. Clustered by the tree builder's default of up to 67 um, they made 18 clusters under a single level, and each of the two level-1 nets spanned about 90 x 37 um: routed, its far leaf buffers saw a 412 ps edge and the gated read-data trees came out up to 156 ps later than the tree estimate (run routing-4). The flow therefore clusters those sinks within 20 um, which gives 34 clusters and one more level; on the same placement the worst clock-buffer input slew at global routing fell from 436 ps to 102 ps. Routed in run routing-5, the buffer manager met hold, and no clock pin's edge was slower than 40.7 ps at TT against 60 ps. One gated tree still starts late there, behind the net ``delaynet_18_clk``: the tree builder joined leaf buffers north and south of a bank-2 register file into it, and the router, with M1 to M4 blocked over the macro, took the net east around it, 151.6 um for pins within 15 x 40 um (run routing-5). The cause was the capacity that global routing held back: the channel between bank 2's link columns carries the buses of every register file north of it, and with 15% of M5 kept back there the router found no track for the net. The flow therefore keeps the 15% on M2 to M4, where the register files' M4 pins crowd, and gives M5 and M6 their whole capacity at global routing. On the same tree database the net's guide then stays in the channel (89.5 um), and the late read-data register is clocked 25 ps after the register mean at global routing, against 84 ps before. Routed in run routing-7, the buffer manager's port registers lie within 42.3 ps of the mean at SS (94.1 ps before), and its clocks pass sign-off.
 
 Each partition's register tree and register-file tree hang on one buffer at its clock pin, added after the tree is built. The tree builder joins both trees to the pin's net, and their first buffers stand 64 um and 135 um north of the pin in the scheduler. Driven by the top's long clock net in flat timing, the far branch then arrived 42 ps after the near one at FF, against 8 ps with the partition's own driver, and two paths inside ``u_qsched3`` missed flat by up to 18.3 ps (run routing-6). Behind the pin buffer the two branches part after a strong driver. At global routing with the weakest driver tried at the pin (``BUFx2``), the scheduler's setup reads +4.9 ps and hold +13.8 ps with the buffer, against -2.9 ps and +9.6 ps without it. The buffer also makes the flow's timing agree with sign-off's, which holds the clock port to a driving cell that the flow leaves off for the timing views: with the two trees parting at the pin, that driver's early and late delays count against every path between them and every port path. In run routing-7 the buffer manager, 8.7 ps in the flow's timing after its ECO, missed setup by 2.1 ps at sign-off on ``bist_address[3]``. At global routing of the same buffer manager, the driver takes setup from +10.8 ps to +1.0 ps at SS without the pin buffer, and leaves it at +7.3 ps with it. The scheduler reads +7.6 ps with the driver, and +7.1 ps with the buffer either way.
 
-The top's registers sit in the band, except 25 BIST sequencer registers in the channels beside the buffer manager. Left in the band's tree, they drew branches up those channels, and the top's registers spread 230 ps at the tree stage in routing-5. They are therefore clocked through a buffer of their own for each channel, which the tree builder balances as one sink. The builder balanced the northern group with a chain of eight delay buffers, which came out 82 ps after the mean of the top's registers on placement estimates and 153 ps after it routed, since the chain's wires run up the channel. The hold ECO on the routed database therefore measures each group against the mean of the top's registers with the extracted parasitics, and takes delay buffers out of the chain nearest the group's buffer until the group is within half a buffer's delay of the mean; on a copy of run routing-5 it took six of eight out. In run routing-6 the repair that carried the trim took setup from +7.1 to -2.5 ps, through one net rerouted heavier on a partition-to-top path, and was refused, so the ECO now swaps the cells of every path under 10 ps of setup slack to their SLVT twins on the repaired block before it judges the repair; on a copy of the routing-6 top it was then kept, with port skew 16.5 ps.
+The top's registers sit in the band, except 25 BIST sequencer registers in the channels beside the buffer manager. Left in the band's tree, they drew branches up those channels, and the top's registers spread 230 ps at the tree stage in routing-5. They are therefore clocked through a buffer of their own for each channel, which the tree builder balances as one sink. That buffer stands in the band at the foot of its channel. Placed at its registers, 175 um north, it widened the region that the builder centres the partitions' tree on, and the tree's root and a branch buffer stood at half the row's height in the channels beside ``u_qsched2``: the branch to the eastern schedulers went round that partition, with 65 ps of routed wire that the placement estimate read as 9 ps, and those schedulers were clocked 80 ps after the western ones in flat timing (run routing-9, and the record Clock balance 1). The builder balanced the northern group with a chain of eight delay buffers, which came out 82 ps after the mean of the top's registers on placement estimates and 153 ps after it routed, since the chain's wires run up the channel. The hold ECO on the routed database therefore measures each group against the mean of the top's registers with the extracted parasitics, and takes delay buffers out of the chain nearest the group's buffer until the group is within half a buffer's delay of the mean; on a copy of run routing-5 it took six of eight out. In run routing-6 the repair that carried the trim took setup from +7.1 to -2.5 ps, through one net rerouted heavier on a partition-to-top path, and was refused, so the ECO now swaps the cells of every path under 10 ps of setup slack to their SLVT twins on the repaired block before it judges the repair; on a copy of the routing-6 top it was then kept, with port skew 16.5 ps.
 
 The routed ECOs keep the tree's cells as the tree stage built them. Their SLVT swaps skip every cell that drives a clock net, because a swap there moves one branch against the others after the balance. In run routing-8 the timing ECO still swapped the cells on its paths' launching clocks, 29 of them at the top and 12 in the buffer manager's free tree, whose gated trees then came out up to 33.0 ps late against it.
 

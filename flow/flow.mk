@@ -34,7 +34,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_REPO)/flow/pin_order.tcl \
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,scan_stitch.tcl pre_resize.tcl pre_detail_place.tcl post_place.tcl) \
 	$(addprefix $(FLOW_REPO)/scripts/flow/,scan_chains.tcl flow_checks.tcl)
 
-FLOW_CTS_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_cts.tcl post_cts.tcl top_clock_balance.tcl)
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_cts.tcl post_cts.tcl top_clock_balance.tcl partition_clock_balance.tcl)
 FLOW_ROUTE_INPUTS = $(FLOW_REPO)/flow/config/common.mk $(FLOW_REPO)/flow/hooks/global_route_bufmgr.tcl
 FLOW_FINAL_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_final_report.tcl)
 
@@ -132,7 +132,9 @@ $(eval $(call flow_level,tm_bufmgr,bufmgr,bufmgr,$(FLOW_REPO)/flow/hooks/fastrou
 
 # Hand-off views of each routed partition. Each corner's timing model is
 # written in a session of its own, because with several corners loaded
-# the fast model takes the slow clock-to-output delays.
+# the fast model takes the slow clock-to-output delays. The insertion
+# delays of the partition's registers go beside them for the top's clock
+# balance.
 FLOW_VIEWS = $(FLOW_BUILD)/handoff
 
 define flow_views
@@ -146,6 +148,8 @@ $(FLOW_VIEWS)/$(1).done: $(FLOW_BUILD)/$(1)/final.done
 	cd $(call flow_results,$(1)) && cp 6_final.v $(FLOW_VIEWS)/$(1).v
 	cd $(call flow_results,$(1)) && cp 6_final.spef $(FLOW_VIEWS)/$(1).spef
 	cd $(call flow_results,$(1)) && cp 6_final.sdc $(FLOW_VIEWS)/$(1).sdc
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/scripts/flow/clock_insertion.tcl \
+		RUN_LOG_NAME_STEM=clock_insertion INSERTION_FILE=$(FLOW_VIEWS)/$(1)_clock.txt
 	touch $$@
 endef
 

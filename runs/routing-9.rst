@@ -3,7 +3,7 @@ Routing 9: make signoff with the clock cells kept out of the timing ECO's swaps
 
 ``make signoff`` rebuilt every level from a clean clone of commit afd275f with an empty build folder, at seven threads a level, in one start (RUN_NAME=routing-9, SIGNOFF_CORES=7). The only change since routing 8 is that the timing ECO no longer swaps cells that drive a clock net (runs/routing-8.rst, Clock cells in the timing ECO's swaps). Everything up to the ECOs repeats routing 8 exactly, as the fixed thread count makes it: the routed setup before the swaps is -33.3 ps in the scheduler and -11.5 ps in the buffer manager in both runs.
 
-This record was written while the run was still going. What it gives below was read from the run's logs and reports; the checks named under Not yet read had not finished.
+What this record gives was read from the run's logs and reports. The checks named under Not read never ran.
 
 Partitions
 ----------
@@ -93,10 +93,10 @@ Flat timing and the clock report were run on this run's results beside it (``scr
 
 Without the clock swaps the flat spread did not shrink. At SS the top's registers have a mean of 578.0 ps and start at 564.7 ps. Taking each partition as its pin arrival plus the mean of its own tree, the western schedulers come at 627.5 and 617.5 ps and the buffer manager at 618.5 ps, 40 to 50 ps after the top's mean, while ``u_qsched2`` and ``u_qsched3`` come at 705.6 and 705.2 ps, 128 ps after it (pins 467.8 and 467.9 ps), and hold the latest registers at 716.1 ps. On placement estimates the balance had all five branches within 14 ps of the top. Every branch thus comes out later against the top than estimated, the eastern schedulers by far the most, as at global routing in routing 8. The remaining flat setup miss is again a grant path into an eastern scheduler through hold buffers that the repair before routing inserted.
 
-Not yet read
-------------
+Not read
+--------
 
-When this record was written the run had still to finish its own flat timing and clock report, the tree shift check, the target check, the hand-off views and the memory BIST on the routed netlists. Their results are not recorded here, and the run's figures in ``runs/signoff.csv`` and the slice's power table were not taken into the repository, which keep those of routing 8.
+The run was stopped in its own flat timing, 7,791 s after it started, and did not finish, so its flat timing, clock report, tree shift check, target check, hand-off views and memory BIST on the routed netlists never ran in sequence. Only the checks above, run beside it, stand for them. The run's figures in ``runs/signoff.csv`` and the slice's power table were not taken into the repository, which keep those of routing 8.
 
 Next
 ----

@@ -33,3 +33,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/hooks/global_route_bufmgr.tcl
 # Adding buffers every 25 um on 30 um clusters left 303 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-macro_clustering_size 4 -macro_clustering_max_diameter 20
+
+# The gated read-data trees and the register-file clocks are balanced
+# after the tree, at their clock gates and leaf buffers
+export PARTITION_CLOCK_BALANCE = 1

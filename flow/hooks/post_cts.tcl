@@ -34,6 +34,11 @@ if {$::env(DESIGN_NAME) ne "tm_slice"} {
     puts "cts: [llength $loads] clock roots behind one buffer at the clock pin"
 }
 
+# Clock the gated trees with the free ones
+if {[info exists ::env(PARTITION_CLOCK_BALANCE)] && $::env(PARTITION_CLOCK_BALANCE)} {
+    source $::env(REPO)/flow/hooks/partition_clock_balance.tcl
+}
+
 # Supplies of the tree's new buffers
 connect_supplies
 

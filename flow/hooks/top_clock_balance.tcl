@@ -1,14 +1,17 @@
 # Partition clock balance
 
-# A partition's registers sit behind its own tree, whose delay its
-# timing view gives as the tree latency of its clock pin. The tree
-# builder balanced the top's registers against the partitions only
-# roughly (routing-3: the outer schedulers 137 ps late against the grant
+# A partition's registers sit behind its own tree. The tree builder
+# balanced the top's registers against the partitions only roughly
+# (routing-3: the outer schedulers 137 ps late against the grant
 # registers in flat timing, the buffer manager's tree 100 ps longer than
 # a scheduler's). Delay buffers go in front of each partition clock pin
-# and of the top's register tree until the registers of every level are
-# clocked together at the slow corner, taking each partition at the
-# middle of its view's minimum and maximum tree latency.
+# and of the top's register tree until the middle of each level's range
+# of register clock arrivals lines up at the slow corner, so that the
+# spread over the flat slice is the widest level's own. A partition's
+# range is its pin's arrival plus the insertion delays that its hand-off
+# writes beside its views, because the views' tree latencies missed the
+# registers' own range (routing-9: 197.7 to 239.7 ps in tm_qsched's
+# view against 213.4 to 251.7 ps measured).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,21 +19,19 @@ set balance_cell BUFx2_ASAP7_75t_R
 set balance_tolerance 12.0
 set balance_limit 40
 
-# Read the tree latency of a partition's clock pin from its slow view
-proc view_tree_latency {master} {
-    set path $::env(ABSTRACTS)/${master}_slow.lib
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set latency {}
-    foreach kind {min max} {
-        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-        if {![regexp $pattern $text -> value]} {
-            error "clock balance: no ${kind}_clock_tree_path in $path"
-        }
-        lappend latency $value
+# Read a partition's insertion delays (min, max) from its hand-off
+proc partition_insertion {master} {
+    set path $::env(ABSTRACTS)/${master}_clock.txt
+    if {![file isfile $path]} {
+        error "clock balance: no insertion delays at $path"
     }
-    return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+    set handle [open $path]
+    set fields [string trim [read $handle]]
+    close $handle
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 0]] || ![string is double -strict [lindex $fields 1]]} {
+        error "clock balance: no insertion delays in $path"
+    }
+    return [lrange $fields 0 1]
 }
 
 proc pin_arrival {pin} {
@@ -41,21 +42,29 @@ proc pin_arrival {pin} {
     return $arrival
 }
 
-proc top_register_mean {partitions} {
-    set total 0.0
-    set count 0
+# Middle of the range of the top's register clock arrivals. Scan
+# lockup latches are test-only.
+proc top_register_middle {partitions} {
+    set low {}
+    set high {}
     foreach pin [all_registers -clock_pins] {
         set name [get_full_name $pin]
         if {[lindex [split $name /] 0] in $partitions} continue
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match DHL* $master] || [string match DLL* $master]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-        set total [expr {$total + $arrival}]
-        incr count
+        if {$low eq "" || $arrival < $low} {
+            set low $arrival
+        }
+        if {$high eq "" || $arrival > $high} {
+            set high $arrival
+        }
     }
-    if {!$count} {
+    if {$low eq ""} {
         error "clock balance: no top register has a clock arrival"
     }
-    return [expr {$total / $count}]
+    return [expr {($low + $high) / 2.0}]
 }
 
 # Find the partitions, and the clock root: the first cell before a
@@ -67,7 +76,8 @@ set ::balance_latency [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend ::balance_partitions [$inst getName]
-        dict set ::balance_latency [$inst getName] [view_tree_latency [[$inst getMaster] getName]]
+        lassign [partition_insertion [[$inst getMaster] getName]] low high
+        dict set ::balance_latency [$inst getName] [expr {($low + $high) / 2.0}]
     }
 }
 set partitions $::balance_partitions
@@ -129,7 +139,7 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 proc balance_measure {} {
     estimate_parasitics -placement
-    set arrivals [dict create top [top_register_mean $::balance_partitions]]
+    set arrivals [dict create top [top_register_middle $::balance_partitions]]
     foreach name $::balance_partitions {
         dict set arrivals $name [expr {[pin_arrival $name/clk] + [dict get $::balance_latency $name]}]
     }
@@ -137,7 +147,7 @@ proc balance_measure {} {
 }
 set arrivals [balance_measure]
 dict for {name arrival} $arrivals {
-    puts [format "clock balance: before, %-10s registers at %.1f ps" $name $arrival]
+    puts [format "clock balance: before, %-10s registers centred at %.1f ps" $name $arrival]
 }
 
 # Delay the earliest branch by one buffer at a time, until every branch
@@ -165,7 +175,7 @@ for {set round 0} {$round < $balance_limit} {incr round} {
 
 set arrivals [balance_measure]
 dict for {name arrival} $arrivals {
-    puts [format "clock balance: after,  %-10s registers at %.1f ps" $name $arrival]
+    puts [format "clock balance: after,  %-10s registers centred at %.1f ps" $name $arrival]
 }
 puts "clock balance: $added delay buffers added"
 unset_case_analysis [get_ports test_mode]
