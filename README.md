@@ -4,71 +4,68 @@ Grenfell-TM is one egress traffic manager slice of a 12.8 Tb/s switch. It keeps 
 
 ![Routed slice](doc/images/tm_slice_routed.png)
 
-The picture is the routed top level of run routing-8, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
+The picture is the routed top level of run routing-10, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
 
 ## Status
 
-**`signoff run` passes at every level, but the slice is not signed off**, because three of the project's own checks still fail on the same run: flat timing, the clock report and the buffer manager's clock tree shift.
+**`signoff run` passes at every level, but the slice is not signed off**, because two of the project's own checks still fail on the same run: the clock report and the buffer manager's clock tree shift.
 
-The latest run is routing-8 (runs/routing-8.rst): `make signoff` from a clean clone of commit 39ea4b8, in one start, 2 hours 44 minutes. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run. Its verdicts:
+The latest run is routing-10 (runs/routing-10.rst): `make signoff` from a clean clone of commit be14443, in one start, 3 hours 10 minutes. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run. Its verdicts:
 
-- tm_qsched: **SIGNOFF PASS**, 27 checks passed: setup +10.5 ps, hold +10.5 ps, port skew 21.0 ps.
-- tm_bufmgr: **SIGNOFF PASS**, 27 checks passed: setup +20.2 ps, hold +9.1 ps, port skew 37.4 ps.
-- tm_slice: **SIGNOFF PASS**, 29 checks passed, levels included: setup +24.5 ps, hold +34.1 ps, port skew 13.3 ps.
+- tm_qsched: **SIGNOFF PASS**, 27 checks passed: setup +10.0 ps, hold +10.5 ps, port skew 19.8 ps.
+- tm_bufmgr: **SIGNOFF PASS**, 27 checks passed: setup +13.1 ps, hold +10.6 ps, port skew 46.4 ps.
+- tm_slice: **SIGNOFF PASS**, 29 checks passed, levels included: setup +21.5 ps, hold +21.0 ps, port skew 27.7 ps.
 
-What routing-8 closed:
+What routing-10 closed:
 
-- tm_bufmgr setup (-2.1 ps in routing-7). Each partition's register tree and register-file tree now hang on one buffer at the clock pin, so sign-off's clock port driver sits on a common path, and the hold and timing ECOs take their 10 ps margins in ps and time with that driver.
-- The buffer manager's lockup-latch clock slew (61.8 ps in a rebuild, limit 60): each scan lockup latch now stands beside the flop that launches into it; the worst clock slew is 26.3 ps.
-- Memory BIST on the routed netlists with SDF delays at SS: both runs pass. The bench now drives and samples the ports on a clock delayed by the mean clock arrival at the top's registers, as the chip does.
-- tm_qsched's tree shift (+6.1 ps at SS, limit 10 ps).
+- Flat timing now passes in all four modes: setup +10.0 ps at SS (-9.0 ps in routing-9, -13.9 ps in routing-8), hold +6.4 ps at FF, and every cross-partition path of every scheduler copy (+14.2 ps at worst). The tree builder had centred the partitions' tree on a region reaching up the channel beside the buffer manager, and the branch to the eastern schedulers went round `u_qsched2`, 65 ps of routed wire that the placement estimate read as 9 ps. The channel registers' clock buffer now stands in the band (runs/clock-balance-1.rst), and the repair at global routing no longer puts hold buffers on the grant paths.
+- Since routing-9 the timing ECO keeps the clock tree's cells out of its SLVT swaps (commit afd275f), which took the buffer manager's tree shift from +33.0 ps to +13.9 ps.
 
 What is open (signoff/pending):
 
-- Flat timing fails setup by 13.9 ps at SS (func and mbist) on the top's grant register into `u_qsched3`, through three of the top's hold buffers (145 ps). The repair at global routing adds them, because the global-route estimate reads `u_qsched3`'s clock 55 ps later against the top's than it routes; flat hold is +10.2 ps at worst. The cross-partition paths pass for all four schedulers.
-- Clock report: the flat spread of clock arrivals is 143.2 ps at SS and 124.0 ps at FF against the plan's 100 ps. The top's registers are clocked about 85 ps before the partitions' registers. The timing ECO had swapped 29 of the top's clock cells to SLVT, the root mux and the delay buffers before the top's register tree among them, but without those swaps (routing-9) the spread did not shrink: every partition branch comes out later against the top's registers than the clock balance's placement estimate gave, the eastern schedulers by far the most (runs/routing-8.rst, runs/routing-9.rst). tm_bufmgr skew is 65.2 ps against 60 ps.
-- Tree shift: the buffer manager's gated trees land up to 33.0 ps later against the free tree than the tree estimate gave, against the hold ECO's 10 ps margin. The timing ECO swapped 12 cells of the free register tree to SLVT, which moves it in that direction.
+- Clock report: the flat spread of clock arrivals is 126.3 ps at SS and 105.5 ps at FF against the plan's 100 ps (151.4 ps in routing-9), from the top's earliest register to the buffer manager's latest. tm_bufmgr skew is 71.3 ps at SS against 60 ps.
+- Tree shift: the buffer manager's gated trees land up to 13.9 ps later against its free tree than the tree estimate gave (3 of 48 trees), against the hold ECO's 10 ps margin.
 
-Since routing-8, commit afd275f keeps the clock tree's cells out of the timing ECO's swaps. Run routing-9 at that commit was still running when these lines were written, and runs/routing-9.rst records what it had reached: SIGNOFF PASS at all three levels again (setup +10.0, +13.1 and +12.5 ps), and, from the project's scripts run beside it, the buffer manager's tree shift down to +13.9 ps, flat setup -9.0 ps and a flat spread of 151.4 ps. The eastern schedulers' clock branches now dominate the spread. The table below stays on routing-8, the last complete run.
+Since routing-10, commit ec088b2 balances on two measures that routing-10 showed to be wrong. The top now lines up the middle of every level's range of register clock arrivals, taken for each partition from its own routed registers rather than from its timing view, and the buffer manager delays its early clock gates and leaf buffers after its tree. On copies of routing-9's and routing-10's levels (runs/clock-balance-1.rst), the flat spread came to 96.9 and 88.8 ps with the buffer manager unchanged, and the routed buffer manager with its gate balance to 48.6 ps of skew at SS and 45.0 ps at FF. Its tree shift rose to +17.5 ps (8 of 48 trees). No full run of ec088b2 has been made, so these figures are not in the table.
 
 **Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
 
 The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change.
 
-`make handoff` wrote the 34 views of every level with a manifest in routing-8 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 306.1 ps and hold 113.7 ps at slow.
+`make handoff` wrote the 34 views of every level with a manifest in routing-10 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 283.4 ps and hold -3.7 ps at slow (458.7 and -42.2 ps at fast), with the chip's clock taken at the slice's clock pin with no latency and the pin's minimum input delay at 0 ps. That check judges that the model times the pin, not the slack. Sign-off's port hold, which counts from the mean clock arrival at the top's registers, passes. In routing-8 the hold was +113.7 ps at slow, with the top's registers clocked 52 ps earlier.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-8 |
-| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-8 |
-| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-8 |
+| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-10 |
+| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-10 |
+| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-10 |
 | Grant to next head back from link memory | 6 cycles | 4 (by the pipeline, edges 1 to 5) | doc/plan.rst, bench single_queue |
-| March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routed netlists with SDF delays at SS, pass and fault runs | signoff bench, scripts/bist/bist_sim.sh, routing-8 |
-| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-8 |
-| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-8 |
-| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-8 |
-| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +10.5 ps; tm_bufmgr +20.2 ps; tm_slice +24.5 ps | signoff slack, routing-8 |
-| Hold at SS and FF, all modes | 0 | tm_qsched +10.5 ps; tm_bufmgr +9.1 ps; tm_slice +34.1 ps | signoff slack, routing-8 |
-| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.47%; tm_slice 0.91% | signoff ir, routing-8 |
-| Partition drop plus top drop, each rail | 3% | 1.37% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-8 |
-| Power at TT | (none) | tm_qsched 20.93 mW and tm_bufmgr 135.74 mW with the register files at Liberty power; tm_slice 105.97 mW with them at the specification's estimates | signoff power, routing-8 |
-| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-8 |
-| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 21.0 ps; tm_bufmgr 37.4 ps; tm_slice 13.3 ps | signoff clocks, routing-8 |
-| Clock slew at TT | 60 ps | tm_qsched 25.0 ps; tm_bufmgr 26.3 ps; tm_slice 33.5 ps | signoff clocks, routing-8 |
-| Gated clock trees against the free tree, routed against the estimate | 10 ps (the hold ECO's margin) | tm_qsched +6.1 ps; tm_bufmgr +33.0 ps at SS | scripts/flow/tree_shift.sh, routing-8 |
-| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 231.1 and 38.4 ps; tm_bufmgr 314.9 and 65.2 ps at SS | scripts/flow/clock_report.sh, routing-8 |
-| Spread of clock arrivals, flat | 100 ps (plan) | 143.2 ps at SS, 124.0 ps at FF | scripts/flow/clock_report.sh, routing-8 |
-| Slew | 320 ps | tm_qsched 284.3 ps; tm_bufmgr 295.4 ps; tm_slice 189.3 ps | signoff electrical, routing-8 |
-| SLVT share of cells | at most 28% | 7.9% of the whole slice | scripts/flow/check_targets.sh, routing-8 |
-| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-8 |
-| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-8 |
-| Flat timing across the levels with extracted parasitics | 0 | setup -13.9 ps (func and mbist, SS, the top's grant register into `u_qsched3`), hold +10.2 ps at FF; the cross-partition paths +35.2 ps at worst | scripts/flow/flat_timing.sh, routing-8 |
-| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-8 |
-| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-8 |
-| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-8 |
-| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-8 |
+| March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routed netlists with SDF delays at SS, pass and fault runs | signoff bench, scripts/bist/bist_sim.sh, routing-10 |
+| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-10 |
+| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-10 |
+| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-10 |
+| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +10.0 ps; tm_bufmgr +13.1 ps; tm_slice +21.5 ps | signoff slack, routing-10 |
+| Hold at SS and FF, all modes | 0 | tm_qsched +10.5 ps; tm_bufmgr +10.6 ps; tm_slice +21.0 ps | signoff slack, routing-10 |
+| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.47%; tm_slice 0.90% | signoff ir, routing-10 |
+| Partition drop plus top drop, each rail | 3% | 1.37% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-10 |
+| Power at TT | (none) | tm_qsched 20.84 mW and tm_bufmgr 135.69 mW with the register files at Liberty power; tm_slice 105.46 mW with them at the specification's estimates | signoff power, routing-10 |
+| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-10 |
+| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 19.8 ps; tm_bufmgr 46.4 ps; tm_slice 27.7 ps | signoff clocks, routing-10 |
+| Clock slew at TT | 60 ps | tm_qsched 25.1 ps; tm_bufmgr 26.3 ps; tm_slice 41.1 ps | signoff clocks, routing-10 |
+| Gated clock trees against the free tree, routed against the estimate | 10 ps (the hold ECO's margin) | tm_qsched -3.8 ps; tm_bufmgr +13.9 ps at SS (+12.3 ps at FF) | scripts/flow/tree_shift.sh, routing-10 |
+| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 250.6 and 36.9 ps; tm_bufmgr 331.0 and 71.3 ps at SS | scripts/flow/clock_report.sh, routing-10 |
+| Spread of clock arrivals, flat | 100 ps (plan) | 126.3 ps at SS, 105.5 ps at FF | scripts/flow/clock_report.sh, routing-10 |
+| Slew | 320 ps | tm_qsched 284.3 ps; tm_bufmgr 296.3 ps; tm_slice 188.7 ps | signoff electrical, routing-10 |
+| SLVT share of cells | at most 28% | 7.8% of the whole slice | scripts/flow/check_targets.sh, routing-10 |
+| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-10 |
+| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-10 |
+| Flat timing across the levels with extracted parasitics | 0 | setup +10.0 ps at SS (func), hold +6.4 ps at FF, all four modes; the cross-partition paths +14.2 ps at worst (the candidate path from `u_qsched0`) | scripts/flow/flat_timing.sh, routing-10 |
+| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-10 |
+| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-10 |
+| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-10 |
+| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-10 |
 
-The figures come from run routing-8 at commit 39ea4b8. The commits after it change records, documents and the BIST map, and one flow script: the timing ECO, which now keeps clock cells out of its swaps (afd275f). Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
+The figures come from run routing-10 at commit be14443. The commits after it change records and documents, and the clock balances of commit ec088b2 (the top's balance on measured insertion ranges, the buffer manager's gate balance), which no full run has built yet. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
