@@ -190,7 +190,7 @@ Clocks, modes and reset
 
 The slice has one functional clock, ``clk``, at 1.0667 ns. The scan clock ``scan_clk`` runs at 10 ns and is selected at the clock root by ``test_mode`` through a clock mux wrapper. No clock is asynchronous to another. A partition's clock port is ``clk`` in every mode.
 
-The clock mux sits at the centre of the band. The top tree drives the five partition clock pins and the top's own registers, each partition builds its own tree from its clock pin, and the top balances to the partitions' insertion delay. Each partition's hand-off writes the least and greatest insertion delay of its registers and register-file clock pins beside its timing views (``build/flow/handoff/NAME_clock.txt``, by ``scripts/flow/clock_insertion.tcl``), and after the tree the top adds delay buffers in front of partition clock pins and of its own register tree until the middle of every level's range of arrivals lines up on placement estimates. The flat spread is then about the widest level's own range. The timing views' minimum and maximum tree latency are not used for this, because they missed the registers' range by 14 to 20 ps (197.7 to 239.7 ps in the scheduler's view against 213.4 to 251.7 ps measured, run routing-9).
+The clock mux sits at the centre of the band. The top tree drives the five partition clock pins and the top's own registers, each partition builds its own tree from its clock pin, and the top balances to the partitions' insertion delay. Each partition's hand-off writes the least and greatest insertion delay of its registers and register-file clock pins beside its timing views (``build/flow/handoff/NAME_clock.txt``, by ``scripts/flow/clock_insertion.tcl``), and after the tree the top adds delay buffers in front of partition clock pins, of its own register tree and of each channel group's buffer until the middle of every such branch's range of arrivals lines up on placement estimates. The flat spread is then about the widest level's own range. The timing views' minimum and maximum tree latency are not used for this, because they missed the registers' range by 14 to 20 ps (197.7 to 239.7 ps in the scheduler's view against 213.4 to 251.7 ps measured, run routing-9).
 
 The trees are built at the slow corner and judged on the routed design with extracted parasitics, at SS for insertion delay and at SS and FF for skew. Each partition's tree must reach its registers and macro clock pins within 350 ps of its clock pin, with at most 60 ps of skew among them. Flat across the slice, the arrivals at every register and macro clock pin must lie within 100 ps of each other, so the top's tree delays its own registers by about one partition insertion delay. Skew here is the spread of arrival times, which is what the cross-partition paths see.
 

@@ -158,7 +158,52 @@ Balancing the middle of each range
 
 The spread now passes at both corners, by 3.1 ps at SS. Its ends are the top's earliest register (``u_hazard_tracker``, 496.8 ps) and the buffer manager's latest (593.7 ps), so the buffer manager's own 71.3 ps of skew sets most of it. Both balances go into the flow together, for the next full run to judge. The buffer manager's was taken only to global routing here.
 
+The buffer manager's gate balance, routed
+-----------------------------------------
+
+The copy with the gate balance (commit ec088b2's hook) went on through routing, the timing ECO, the hold ECO and the final stage at three threads, and was measured with the project's scripts beside routing 10's buffer manager, which is routing 9's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routing 10
+     - Gate balance
+   * - Routed setup before the timing ECO
+     - -11.5 ps
+     - -15.2 ps (133 SLVT swaps, against 100)
+   * - Flow's setup and FF hold after the hold ECO
+     - +13.1 and +10.6 ps
+     - +10.0 and +9.9 ps
+   * - Clock report skew, SS and FF (limit 60 ps)
+     - 71.3 and 58.7 ps
+     - 48.6 and 45.0 ps
+   * - Clock report insertion at SS (limit 350 ps)
+     - 331.0 ps
+     - 323.0 ps
+   * - Tree shift, SS and FF (limit 10 ps)
+     - +13.9 and +12.3 ps, 3 of 48 trees over
+     - +17.5 and +15.3 ps, 8 of 48 trees over
+
+The skew now passes with 11 ps to spare. The tree shift got worse: the free tree came out 7.0 ps earlier than its estimate and the gated trees from 15.5 ps earlier to 10.5 ps later, so the estimate's error per gated tree, not the balance, sets it. The largest shift is on an observation gate (``g_bank[2].u_bank.g_link[3].u_sram.u_observe_gate``), whose four flops are unclocked in func.
+
+Both balances together, and the channel group
+---------------------------------------------
+
+The routed buffer manager above was given its views and measured insertion range (277.0 to 328.1 ps), and the top was rebuilt on them from its tree stage with commit ec088b2's flow. The partitions are routed copies, the top is the experiment's own.
+
+.. code-block:: text
+
+   clock_report: ok   tm_bufmgr ss skew 48.6 ps, limit 60 ps
+   clock_report: FAIL tm_slice ss spread of arrivals 110.4 ps, limit 100 ps
+   clock_report: tm_slice ss earliest u_bist_sequencer.second$_SDFFE_PN0P_/CLK, latest u_bufmgr/g_bank[2].u_bank.g_free[0].u_collar.step_data$_DFF_P_/CLK
+   clock_report: ok   tm_slice ff spread of arrivals 85.7 ps, limit 100 ps
+   flat_timing: func ss setup WNS 1.2 ps TNS 0.0 ps (81 s)
+   hold_eco: clkbuf_north_0, 22 registers -45.3 ps after the top's mean, 5 delay buffers of 25.1 ps before it, 0 to take out
+
+The earliest register is now in the channel group. Its buffer hangs on the partitions' tree, not on the top's register tree, so the balance delayed the top's registers to the partitions and left the group behind, 45 ps before the top's mean, which the hold ECO can only trim further. The balance now takes each channel group as a branch of its own (the middle of its registers' arrivals, delayed at its buffer's input) and leaves those registers out of the top's range. At the tree stage of the same top it added 12 buffers and put every branch's middle between 557.9 and 571.5 ps, the channel group at 559.5 ps. After global routing the only setup miss was -4.6 ps from the ``test_mode`` port into ``u_bufmgr``, a path that the flow times because it leaves ``test_mode`` free and that every sign-off mode holds constant. That top was not routed.
+
 Not run
 -------
 
-Only func mode was timed flat in these experiments, and sign-off was not run on any of them. The routed buffer manager with its gate balance was still routing when this record was written.
+Only func mode, and mbist where stated, were timed flat in these experiments, and sign-off was not run on any of them.

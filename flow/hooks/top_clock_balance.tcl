@@ -49,7 +49,7 @@ proc top_register_middle {partitions} {
     set high {}
     foreach pin [all_registers -clock_pins] {
         set name [get_full_name $pin]
-        if {[lindex [split $name /] 0] in $partitions} continue
+        if {[lindex [split $name /] 0] in $partitions || [dict exists $::balance_north_pins [string map {\\ ""} $name]]} continue
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match DHL* $master] || [string match DLL* $master]} continue
         set arrival [get_property $pin arrival_max_rise]
@@ -81,6 +81,56 @@ foreach inst [$block getInsts] {
     }
 }
 set partitions $::balance_partitions
+
+# The channel registers hang behind buffers of their own
+# (clkbuf_north_N) on the partitions' tree, apart from the top's register
+# tree, so each group is a branch of its own. Left out, the group stayed
+# 45 ps before the middle of the top's registers once those were delayed
+# to the partitions.
+set ::balance_north [dict create]
+set ::balance_north_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_north_* [$inst getName]]} continue
+    set sinks {}
+    set nets [list [[$inst findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[[$load getMaster] isSequential]} {
+                    set pin "[$load getName]/[[$iterm getMTerm] getName]"
+                    lappend sinks $pin
+                    dict set ::balance_north_pins [string map {\\ ""} $pin] 1
+                } elseif {[string match BUF* [[$load getMaster] getName]]} {
+                    lappend next [[$load findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    dict set ::balance_north [$inst getName] $sinks
+}
+
+proc north_middle {sinks} {
+    set low {}
+    set high {}
+    foreach sink $sinks {
+        set arrival [get_property [get_pins $sink] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        if {$low eq "" || $arrival < $low} {
+            set low $arrival
+        }
+        if {$high eq "" || $arrival > $high} {
+            set high $arrival
+        }
+    }
+    if {$low eq ""} {
+        error "clock balance: no clock arrival behind [lindex $sinks 0]"
+    }
+    return [expr {($low + $high) / 2.0}]
+}
 set net [[[$block findInst [lindex $partitions 0]] findITerm clk] getNet]
 while {1} {
     set driver NULL
@@ -143,6 +193,9 @@ proc balance_measure {} {
     foreach name $::balance_partitions {
         dict set arrivals $name [expr {[pin_arrival $name/clk] + [dict get $::balance_latency $name]}]
     }
+    dict for {name sinks} $::balance_north {
+        dict set arrivals $name [north_middle $sinks]
+    }
     return $arrivals
 }
 set arrivals [balance_measure]
@@ -161,6 +214,8 @@ for {set round 0} {$round < $balance_limit} {incr round} {
     if {$deficit <= $balance_tolerance} break
     if {$earliest eq "top"} {
         set pins $register_loads
+    } elseif {[dict exists $::balance_north $earliest]} {
+        set pins [list $earliest/A]
     } else {
         set pins [list $earliest/clk]
     }
