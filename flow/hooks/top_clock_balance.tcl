@@ -42,16 +42,11 @@ proc pin_arrival {pin} {
     return $arrival
 }
 
-# Middle of the range of the top's register clock arrivals. Scan
-# lockup latches are test-only.
-proc top_register_middle {partitions} {
+# Middle of the range of clock arrivals at a list of pins
+proc arrival_middle {pins} {
     set low {}
     set high {}
-    foreach pin [all_registers -clock_pins] {
-        set name [get_full_name $pin]
-        if {[lindex [split $name /] 0] in $partitions || [dict exists $::balance_north_pins [string map {\\ ""} $name]]} continue
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match DHL* $master] || [string match DLL* $master]} continue
+    foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
         if {$low eq "" || $arrival < $low} {
@@ -62,15 +57,27 @@ proc top_register_middle {partitions} {
         }
     }
     if {$low eq ""} {
-        error "clock balance: no top register has a clock arrival"
+        error "clock balance: no clock arrival at [get_full_name [lindex $pins 0]] and the rest"
     }
     return [expr {($low + $high) / 2.0}]
 }
 
-# Find the partitions, and the clock root: the first cell before a
-# partition clock pin that is not a buffer
-# ORFS sources this file inside a procedure, so the tables that the
-# procedures below read are global.
+# The top's own registers, without the channel groups. Scan lockup
+# latches are test-only.
+proc top_register_pins {partitions} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] 0] in $partitions || [dict exists $::balance_north_pins [string map {\\ ""} $name]]} continue
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match DHL* $master] || [string match DLL* $master]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Find the partitions. ORFS sources this file inside a procedure, so the
+# tables that the procedures below read are global.
 set ::balance_partitions {}
 set ::balance_latency [dict create]
 foreach inst [$block getInsts] {
@@ -113,24 +120,10 @@ foreach inst [$block getInsts] {
     dict set ::balance_north [$inst getName] $sinks
 }
 
-proc north_middle {sinks} {
-    set low {}
-    set high {}
-    foreach sink $sinks {
-        set arrival [get_property [get_pins $sink] arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-        if {$low eq "" || $arrival < $low} {
-            set low $arrival
-        }
-        if {$high eq "" || $arrival > $high} {
-            set high $arrival
-        }
-    }
-    if {$low eq ""} {
-        error "clock balance: no clock arrival behind [lindex $sinks 0]"
-    }
-    return [expr {($low + $high) / 2.0}]
-}
+set ::balance_top_pins [top_register_pins $partitions]
+
+# Find the clock root: the first cell before a partition clock pin that
+# is not a buffer
 set net [[[$block findInst [lindex $partitions 0]] findITerm clk] getNet]
 while {1} {
     set driver NULL
@@ -189,12 +182,12 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 proc balance_measure {} {
     estimate_parasitics -placement
-    set arrivals [dict create top [top_register_middle $::balance_partitions]]
+    set arrivals [dict create top [arrival_middle $::balance_top_pins]]
     foreach name $::balance_partitions {
         dict set arrivals $name [expr {[pin_arrival $name/clk] + [dict get $::balance_latency $name]}]
     }
     dict for {name sinks} $::balance_north {
-        dict set arrivals $name [north_middle $sinks]
+        dict set arrivals $name [arrival_middle [get_pins $sinks]]
     }
     return $arrivals
 }
