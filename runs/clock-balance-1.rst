@@ -201,9 +201,20 @@ The routed buffer manager above was given its views and measured insertion range
    flat_timing: func ss setup WNS 1.2 ps TNS 0.0 ps (81 s)
    hold_eco: clkbuf_north_0, 22 registers -45.3 ps after the top's mean, 5 delay buffers of 25.1 ps before it, 0 to take out
 
-The earliest register is now in the channel group. Its buffer hangs on the partitions' tree, not on the top's register tree, so the balance delayed the top's registers to the partitions and left the group behind, 45 ps before the top's mean, which the hold ECO can only trim further. The balance now takes each channel group as a branch of its own (the middle of its registers' arrivals, delayed at its buffer's input) and leaves those registers out of the top's range. At the tree stage of the same top it added 12 buffers and put every branch's middle between 557.9 and 571.5 ps, the channel group at 559.5 ps. After global routing the only setup miss was -4.6 ps from the ``test_mode`` port into ``u_bufmgr``, a path that the flow times because it leaves ``test_mode`` free and that every sign-off mode holds constant. That top was not routed.
+The earliest register is now in the channel group. Its buffer hangs on the partitions' tree, not on the top's register tree, so the balance delayed the top's registers to the partitions and left the group behind, 45 ps before the top's mean, which the hold ECO can only trim further. The balance now takes each channel group as a branch of its own (the middle of its registers' arrivals, delayed at its buffer's input) and leaves those registers out of the top's range. At the tree stage of the same top it added 12 buffers and put every branch's middle between 557.9 and 571.5 ps, the channel group at 559.5 ps. After global routing the only setup miss was -4.6 ps from the ``test_mode`` port into ``u_bufmgr``, a path that the flow times because it leaves ``test_mode`` free and that every sign-off mode holds constant. Routed, the top met setup before the timing ECO (+16.8 ps in the flow), and the hold ECO read the channel group 7.8 ps before the top's mean (45.3 ps before without the branch). On that top and the two routed partition copies:
+
+.. code-block:: text
+
+   clock_report: ok   tm_bufmgr ss skew 48.6 ps, limit 60 ps
+   clock_report: ok   tm_bufmgr ff skew 45.0 ps, limit 60 ps
+   clock_report: ok   tm_slice ss spread of arrivals 95.2 ps, limit 100 ps
+   clock_report: ok   tm_slice ff spread of arrivals 87.6 ps, limit 100 ps
+   flat_timing: func ss setup WNS 8.8 ps TNS 0.0 ps (67 s)
+   flat_timing: func ff hold WNS 10.2 ps TNS 0.0 ps (58 s)
+
+Every line of the clock report passes on this copy, the spread by 4.8 ps at SS. Its ends are still the top's ``u_hazard_tracker`` and the buffer manager's bank 2 collar. The candidate paths pass for all four schedulers (+11.1 ps at worst, ``u_qsched1``).
 
 Not run
 -------
 
-Only func mode, and mbist where stated, were timed flat in these experiments, and sign-off was not run on any of them.
+Only func mode was timed flat in these experiments, and neither sign-off nor the scan, BIST or tree shift checks were run on the experiment tops. The buffer manager's tree shift (+17.5 ps) is the one check that the copies still fail.

@@ -26,7 +26,7 @@ What is open (signoff/pending):
 - Clock report: the flat spread of clock arrivals is 126.3 ps at SS and 105.5 ps at FF against the plan's 100 ps (151.4 ps in routing-9), from the top's earliest register to the buffer manager's latest. tm_bufmgr skew is 71.3 ps at SS against 60 ps.
 - Tree shift: the buffer manager's gated trees land up to 13.9 ps later against its free tree than the tree estimate gave (3 of 48 trees), against the hold ECO's 10 ps margin.
 
-Since routing-10, commit ec088b2 balances on two measures that routing-10 showed to be wrong. The top now lines up the middle of every level's range of register clock arrivals, taken for each partition from its own routed registers rather than from its timing view, and the buffer manager delays its early clock gates and leaf buffers after its tree. On copies of routing-9's and routing-10's levels (runs/clock-balance-1.rst), the flat spread came to 96.9 and 88.8 ps with the buffer manager unchanged, and the routed buffer manager with its gate balance to 48.6 ps of skew at SS and 45.0 ps at FF. Its tree shift rose to +17.5 ps (8 of 48 trees). No full run of ec088b2 has been made, so these figures are not in the table.
+Since routing-10, commits ec088b2 and 0b24e63 balance on measures that routing-10 showed to be wrong. The top now lines up the middle of every branch's range of register clock arrivals (each partition taken from its own routed registers rather than from its timing view, and the channel registers as a branch of their own), and the buffer manager delays its early clock gates and leaf buffers after its tree. On copies of routing-10's levels (runs/clock-balance-1.rst) the routed buffer manager with its gate balance has 48.6 ps of skew at SS and 45.0 ps at FF, with its tree shift up to +17.5 ps (8 of 48 trees). With both balances and the channel registers as a branch, the top rebuilt on those partitions passes every line of the clock report: flat spread 95.2 ps at SS and 87.6 ps at FF, flat func setup +8.8 ps and hold +10.2 ps at FF. No full run of these commits has been made, so their figures are not in the table.
 
 **Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
 
@@ -65,7 +65,7 @@ The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has f
 | Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-10 |
 | Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-10 |
 
-The figures come from run routing-10 at commit be14443. The commits after it change records and documents, and the clock balances of commit ec088b2 (the top's balance on measured insertion ranges, the buffer manager's gate balance), which no full run has built yet. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
+The figures come from run routing-10 at commit be14443. The commits after it change records and documents, and the clock balances of commits ec088b2, 0b24e63 and 3b2594c (the top's balance on measured insertion ranges with the channel registers as a branch, the buffer manager's gate balance), which no full run has built yet. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
