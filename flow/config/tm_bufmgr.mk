@@ -37,3 +37,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # The gated read-data trees and the register-file clocks are balanced
 # after the tree, at their clock gates and leaf buffers
 export PARTITION_CLOCK_BALANCE = 1
+
+# Hold repair on the tree estimate and at global routing. The gated trees
+# land up to 17.5 ps later against the free tree once routed (routing-11,
+# observation gate of bank 2's link macro 3), which the common 15 ps does
+# not cover.
+export HOLD_SLACK_MARGIN = 25

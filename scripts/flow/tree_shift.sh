@@ -6,8 +6,7 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 out=$repo/build/tree_shift
 spef=
 corners="ss ff"
-# The routed hold ECO repairs to 10 ps (HOLD_ECO_MARGIN in flow/eco/hold_eco.tcl).
-limit=10
+limit=
 positional=()
 
 usage() {
@@ -39,6 +38,15 @@ case $level in
     tm_qsched|tm_bufmgr) ;;
     *) stop "$level is not a hardened partition" ;;
 esac
+
+# Take the limit from the hold margin of the level's repairs before
+# routing, which work on the tree estimate and so must cover the shift.
+# The routed hold ECO times the routed trees and need not.
+if [ -z "$limit" ]; then
+    limit=$(printf 'include flow/config/%s.mk\nprint-hold-margin:\n\t@echo $(HOLD_SLACK_MARGIN)\n' "$level" \
+        | make -s -C "$repo" -f - REPO="$repo" print-hold-margin 2>&1)
+    echo "tree_shift: limit from HOLD_SLACK_MARGIN in flow/config/$level.mk: ${limit:-none}"
+fi
 if ! [[ $limit =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
     stop "limit $limit is not a number of ps"
 fi
