@@ -52,12 +52,13 @@ $(FLOW_BUILD)/$(1)/$(2).hash: flow-force
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
 endef
 
-# $(1) level, $(2) rtl folder, $(3) short name, $(4) extra floorplan inputs
+# $(1) level, $(2) rtl folder, $(3) short name, $(4) extra floorplan inputs,
+# $(5) extra tree inputs
 define flow_level
 $(eval $(call flow_hash,$(1),synth,$(call flow_synth_inputs,$(1),$(2))))
 $(eval $(call flow_hash,$(1),floorplan,$(FLOW_FLOORPLAN_INPUTS) $(4)))
 $(eval $(call flow_hash,$(1),place,$(FLOW_PLACE_INPUTS)))
-$(eval $(call flow_hash,$(1),cts,$(FLOW_CTS_INPUTS)))
+$(eval $(call flow_hash,$(1),cts,$(FLOW_CTS_INPUTS) $(5)))
 $(eval $(call flow_hash,$(1),route,$(FLOW_ROUTE_INPUTS)))
 $(eval $(call flow_hash,$(1),eco,$(FLOW_REPO)/flow/eco/timing_eco.tcl $(FLOW_REPO)/flow/eco/hold_eco.tcl))
 $(eval $(call flow_hash,$(1),final,$(FLOW_FINAL_INPUTS)))
@@ -158,7 +159,7 @@ $(eval $(call flow_views,tm_bufmgr))
 
 # Top level on the partition abstracts
 FLOW_TOP_INPUTS = $(FLOW_VIEWS)/tm_qsched.done $(FLOW_VIEWS)/tm_bufmgr.done
-$(eval $(call flow_level,tm_slice,slice,slice))
+$(eval $(call flow_level,tm_slice,slice,slice,,$(addprefix $(FLOW_REPO)/flow/hooks/,post_cts_top.tcl top_clock_leaves.tcl)))
 $(FLOW_BUILD)/tm_slice/synth.done: $(FLOW_TOP_INPUTS)
 
 # Cross-partition paths, flat on the placed netlists

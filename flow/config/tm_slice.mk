@@ -38,6 +38,9 @@ export SKIP_REPORT_METRICS = 1
 # flow's estimate after the tree, so the top repairs with more margin.
 export HOLD_SLACK_MARGIN = 45
 
+# The top's own step after the tree comes ahead of the common ones
+export POST_CTS_TCL = $(REPO)/flow/hooks/post_cts_top.tcl
+
 # The top routes signals up to M7, which crosses the partitions
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(REPO)/flow/hooks/pdn_top.tcl
