@@ -4,68 +4,68 @@ Grenfell-TM is one egress traffic manager slice of a 12.8 Tb/s switch. It keeps 
 
 ![Routed slice](doc/images/tm_slice_routed.png)
 
-The picture is the routed top level of run routing-10, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
+The picture is the routed top level of run routing-11, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
 
 ## Status
 
-**`signoff run` passes at every level, but the slice is not signed off**, because two of the project's own checks still fail on the same run: the clock report and the buffer manager's clock tree shift.
+**The slice is not signed off.** In the latest run `signoff run` passes at both partitions and fails at the top on its clock slew alone, and one of the project's own checks, the buffer manager's clock tree shift, fails.
 
-The latest run is routing-10 (runs/routing-10.rst): `make signoff` from a clean clone of commit be14443, in one start, 3 hours 10 minutes. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run. Its verdicts:
+The latest run is routing-11 (runs/routing-11.rst): `make signoff` from a clean clone of commit 2509631, in one start, 3 hours 10 minutes. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run. Its verdicts:
 
 - tm_qsched: **SIGNOFF PASS**, 27 checks passed: setup +10.0 ps, hold +10.5 ps, port skew 19.8 ps.
-- tm_bufmgr: **SIGNOFF PASS**, 27 checks passed: setup +13.1 ps, hold +10.6 ps, port skew 46.4 ps.
-- tm_slice: **SIGNOFF PASS**, 29 checks passed, levels included: setup +21.5 ps, hold +21.0 ps, port skew 27.7 ps.
+- tm_bufmgr: **SIGNOFF PASS**, 27 checks passed: setup +11.7 ps, hold +10.0 ps, port skew 39.9 ps.
+- tm_slice: **SIGNOFF FAIL** on clocks, 28 checks passed: setup +30.6 ps, hold +22.1 ps, port skew 16.4 ps; the clock slew at TT is 76.6 ps against 60 ps at three registers.
 
-What routing-10 closed:
+What routing-11 closed:
 
-- Flat timing now passes in all four modes: setup +10.0 ps at SS (-9.0 ps in routing-9, -13.9 ps in routing-8), hold +6.4 ps at FF, and every cross-partition path of every scheduler copy (+14.2 ps at worst). The tree builder had centred the partitions' tree on a region reaching up the channel beside the buffer manager, and the branch to the eastern schedulers went round `u_qsched2`, 65 ps of routed wire that the placement estimate read as 9 ps. The channel registers' clock buffer now stands in the band (runs/clock-balance-1.rst), and the repair at global routing no longer puts hold buffers on the grant paths.
-- Since routing-9 the timing ECO keeps the clock tree's cells out of its SLVT swaps (commit afd275f), which took the buffer manager's tree shift from +33.0 ps to +13.9 ps.
+- The clock report passes: the flat spread of clock arrivals is 72.9 ps at SS and 76.0 ps at FF against the plan's 100 ps (126.3 and 105.5 ps in routing-10), and tm_bufmgr's skew is 48.6 ps at SS (71.3 ps in routing-10). The top lines up the middle of every branch's range of register clock arrivals, with each partition's range measured on its routed registers and the channel registers as a branch of their own, and the buffer manager delays its early clock gates and leaf buffers after its tree (runs/clock-balance-1.rst).
+- Flat timing still passes in all four modes: setup +8.5 ps at SS, hold +10.5 ps at FF, the cross-partition paths +41.2 ps at worst.
 
 What is open (signoff/pending):
 
-- Clock report: the flat spread of clock arrivals is 126.3 ps at SS and 105.5 ps at FF against the plan's 100 ps (151.4 ps in routing-9), from the top's earliest register to the buffer manager's latest. tm_bufmgr skew is 71.3 ps at SS against 60 ps.
-- Tree shift: the buffer manager's gated trees land up to 13.9 ps later against its free tree than the tree estimate gave (3 of 48 trees), against the hold ECO's 10 ps margin.
+- Top clock slew: the tree builder hung three enqueue front-end registers on a leaf buffer 79 um away, whose far end sees 76.6 ps at TT. Commit cf9c31e moves every register farther than 30 um from its leaf buffer to the nearest leaf of its tree. It was tried on a copy of the top's tree stage only.
+- Tree shift: the buffer manager's gated trees land up to 17.5 ps later against its free tree than the tree estimate gave. Commit b2444a7 holds the shift to the hold margin of the repairs made on the estimate, which must cover it (15 ps until then, against the routed hold ECO's 10 ps before), and repairs the buffer manager with 25 ps. On a routed copy its shift was +11.5 ps, its skew 49.5 ps and the flow's hold after the ECOs +14.2 ps at FF. No sign-off ran on the copy.
 
-Since routing-10, commits ec088b2 and 0b24e63 balance on measures that routing-10 showed to be wrong. The top now lines up the middle of every branch's range of register clock arrivals (each partition taken from its own routed registers rather than from its timing view, and the channel registers as a branch of their own), and the buffer manager delays its early clock gates and leaf buffers after its tree. On copies of routing-10's levels (runs/clock-balance-1.rst) the routed buffer manager with its gate balance has 48.6 ps of skew at SS and 45.0 ps at FF, with its tree shift up to +17.5 ps (8 of 48 trees). With both balances and the channel registers as a branch, the top rebuilt on those partitions passes every line of the clock report: flat spread 95.2 ps at SS and 87.6 ps at FF, flat func setup +8.8 ps and hold +10.2 ps at FF. No full run of these commits has been made, so their figures are not in the table.
+Run routing-12 builds both commits and has not finished, so none of its figures are here.
 
 **Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
 
 The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change.
 
-`make handoff` wrote the 34 views of every level with a manifest in routing-10 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 283.4 ps and hold -3.7 ps at slow (458.7 and -42.2 ps at fast), with the chip's clock taken at the slice's clock pin with no latency and the pin's minimum input delay at 0 ps. That check judges that the model times the pin, not the slack. Sign-off's port hold, which counts from the mean clock arrival at the top's registers, passes. In routing-8 the hold was +113.7 ps at slow, with the top's registers clocked 52 ps earlier.
+`make handoff` wrote the 34 views of every level with a manifest in routing-11 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 524.4 ps and hold -49.3 ps at slow (458.6 and -63.5 ps at fast), with the chip's clock taken at the slice's clock pin with no latency and the pin's minimum input delay at 0 ps. That check judges that the model times the pin, not the slack. Sign-off's port hold, which counts from the mean clock arrival at the top's registers, passes. In routing-8 the hold was +113.7 ps at slow, with the top's registers clocked 52 ps earlier.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-10 |
-| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-10 |
-| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-10 |
+| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-11 |
+| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-11 |
+| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-11 |
 | Grant to next head back from link memory | 6 cycles | 4 (by the pipeline, edges 1 to 5) | doc/plan.rst, bench single_queue |
-| March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routed netlists with SDF delays at SS, pass and fault runs | signoff bench, scripts/bist/bist_sim.sh, routing-10 |
-| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-10 |
-| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-10 |
-| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-10 |
-| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +10.0 ps; tm_bufmgr +13.1 ps; tm_slice +21.5 ps | signoff slack, routing-10 |
-| Hold at SS and FF, all modes | 0 | tm_qsched +10.5 ps; tm_bufmgr +10.6 ps; tm_slice +21.0 ps | signoff slack, routing-10 |
-| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.47%; tm_slice 0.90% | signoff ir, routing-10 |
-| Partition drop plus top drop, each rail | 3% | 1.37% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-10 |
-| Power at TT | (none) | tm_qsched 20.84 mW and tm_bufmgr 135.69 mW with the register files at Liberty power; tm_slice 105.46 mW with them at the specification's estimates | signoff power, routing-10 |
-| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-10 |
-| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 19.8 ps; tm_bufmgr 46.4 ps; tm_slice 27.7 ps | signoff clocks, routing-10 |
-| Clock slew at TT | 60 ps | tm_qsched 25.1 ps; tm_bufmgr 26.3 ps; tm_slice 41.1 ps | signoff clocks, routing-10 |
-| Gated clock trees against the free tree, routed against the estimate | 10 ps (the hold ECO's margin) | tm_qsched -3.8 ps; tm_bufmgr +13.9 ps at SS (+12.3 ps at FF) | scripts/flow/tree_shift.sh, routing-10 |
-| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 250.6 and 36.9 ps; tm_bufmgr 331.0 and 71.3 ps at SS | scripts/flow/clock_report.sh, routing-10 |
-| Spread of clock arrivals, flat | 100 ps (plan) | 126.3 ps at SS, 105.5 ps at FF | scripts/flow/clock_report.sh, routing-10 |
-| Slew | 320 ps | tm_qsched 284.3 ps; tm_bufmgr 296.3 ps; tm_slice 188.7 ps | signoff electrical, routing-10 |
-| SLVT share of cells | at most 28% | 7.8% of the whole slice | scripts/flow/check_targets.sh, routing-10 |
-| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-10 |
-| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-10 |
-| Flat timing across the levels with extracted parasitics | 0 | setup +10.0 ps at SS (func), hold +6.4 ps at FF, all four modes; the cross-partition paths +14.2 ps at worst (the candidate path from `u_qsched0`) | scripts/flow/flat_timing.sh, routing-10 |
-| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-10 |
-| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-10 |
-| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-10 |
-| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-10 |
+| March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routed netlists with SDF delays at SS, pass and fault runs | signoff bench, scripts/bist/bist_sim.sh, routing-11 |
+| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-11 |
+| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-11 |
+| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-11 |
+| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +10.0 ps; tm_bufmgr +11.7 ps; tm_slice +30.6 ps | signoff slack, routing-11 |
+| Hold at SS and FF, all modes | 0 | tm_qsched +10.5 ps; tm_bufmgr +10.0 ps; tm_slice +22.1 ps | signoff slack, routing-11 |
+| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.47%; tm_slice 0.92% | signoff ir, routing-11 |
+| Partition drop plus top drop, each rail | 3% | 1.38% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-11 |
+| Power at TT | (none) | tm_qsched 20.84 mW and tm_bufmgr 136.28 mW with the register files at Liberty power; tm_slice 106.11 mW with them at the specification's estimates | signoff power, routing-11 |
+| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-11 |
+| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 19.8 ps; tm_bufmgr 39.9 ps; tm_slice 16.4 ps | signoff clocks, routing-11 |
+| Clock slew at TT | 60 ps | tm_qsched 25.1 ps; tm_bufmgr 26.6 ps; **tm_slice 76.6 ps, 3 of 1,361 pins over** | signoff clocks, routing-11 |
+| Gated clock trees against the free tree, routed against the estimate | the level's hold margin before routing, 15 ps in this run | tm_qsched -3.8 ps; **tm_bufmgr +17.5 ps at SS** (+15.3 ps at FF) | scripts/flow/tree_shift.sh, routing-11, whose own check still held it to 10 ps |
+| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 250.6 and 36.9 ps; tm_bufmgr 323.0 and 48.6 ps at SS | scripts/flow/clock_report.sh, routing-11 |
+| Spread of clock arrivals, flat | 100 ps (plan) | 72.9 ps at SS, 76.0 ps at FF | scripts/flow/clock_report.sh, routing-11 |
+| Slew | 320 ps | tm_qsched 284.3 ps; tm_bufmgr 300.4 ps; tm_slice 190.3 ps | signoff electrical, routing-11 |
+| SLVT share of cells | at most 28% | 7.9% of the whole slice | scripts/flow/check_targets.sh, routing-11 |
+| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-11 |
+| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-11 |
+| Flat timing across the levels with extracted parasitics | 0 | setup +8.5 ps at SS (func), hold +10.5 ps at FF, all four modes; the cross-partition paths +41.2 ps at worst (the candidate path from `u_qsched1`) | scripts/flow/flat_timing.sh, routing-11 |
+| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-11 |
+| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-11 |
+| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-11 |
+| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-11 |
 
-The figures come from run routing-10 at commit be14443. The commits after it change records and documents, and the clock balances of commits ec088b2, 0b24e63 and 3b2594c (the top's balance on measured insertion ranges with the channel registers as a branch, the buffer manager's gate balance), which no full run has built yet. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
+The figures come from run routing-11 at commit 2509631. The commits after it change records and documents, the buffer manager's hold margin before routing with the tree shift check's limit (b2444a7), and the top's clock leaves (cf9c31e), which no finished run has built yet. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
