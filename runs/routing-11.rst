@@ -90,7 +90,7 @@ No sign-off was run on the copy.
 What is open
 ------------
 
-- The top's clock slew, fixed by commit cf9c31e on a copy at the tree stage only.
-- The buffer manager's tree shift against the new limit, fixed by commit b2444a7 on a routed copy.
+- The top's clock slew, which commit cf9c31e fixes, tried on a copy at the tree stage only.
+- The buffer manager's tree shift, which commit b2444a7 covers with a larger hold margin, tried on a routed copy.
 
-Run routing 12 carries both.
+Run routing 12 carries both. It started from a clean clone of commit b2444a7 and was brought to commit cf9c31e before its top stage began, since that commit changes only the top's tree stage and documents.
