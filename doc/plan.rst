@@ -196,7 +196,7 @@ The trees are built at the slow corner and judged on the routed design with extr
 
 The tree builder balances clock gates and register-file buffers as sinks, without the trees behind them. In the buffer manager the 24 read-data clock gates saw their clock from 166.6 to 205.3 ps on the tree estimate while each gated tree took 106 to 118 ps, so the gated registers spread by the gates' 39 ps alone (run routing-9). After the tree, ``flow/hooks/partition_clock_balance.tcl`` therefore puts delay buffers in front of each clock gate and of each leaf buffer outside the gated trees, sized from below to each point's deficit against the latest sink. On a copy of routing 9's buffer manager it took the sinks from 268.4 to 319.6 ps to 291.8 to 322.1 ps on the tree estimate, and from 74.0 to 51.4 ps of spread at global routing, with 131 buffers. The scheduler, at 36.9 ps of skew, does without it.
 
-The gated trees still land somewhat later against the free tree once routed than on the tree estimate, because the estimate misses the wires up to each clock gate by a few picoseconds either way (each gate's clock input moves by as much as its registers). In the buffer manager that shift reached 17.5 ps at SS in run routing-11, on the observation gate of bank 2's link macro 3. Hold repair on the tree estimate and at global routing must cover it, so the buffer manager repairs with 25 ps of hold margin and the scheduler, whose trees shift by under 5 ps, with 15 ps. ``scripts/flow/tree_shift.sh`` holds each level's shift to its margin. The hold ECO on the routed database times the routed trees, so its 10 ps margin does not have to cover the shift.
+The gated trees still land somewhat later against the free tree once routed than on the tree estimate, because the estimate misses the wires up to each clock gate by a few picoseconds either way (each gate's clock input moves by as much as its registers). In the buffer manager that shift reached 17.5 ps at SS in run routing-11, on the observation gate of bank 2's link macro 3. Hold repair on the tree estimate and at global routing must cover it, so the buffer manager repairs with 25 ps of hold margin and the scheduler, whose trees shift by under 5 ps, with 15 ps. With that margin the buffer manager's largest shift was +11.5 ps in run routing-12. ``scripts/flow/tree_shift.sh`` holds each level's shift to its margin. The hold ECO on the routed database times the routed trees, so its 10 ps margin does not have to cover the shift.
 
 The buffer manager's register files and clock gates form one tree of their own, 72 sinks across four bank stripes. Clustered by the tree builder's default of up to 67 um, they made 18 clusters under a single level, and each of the two level-1 nets spanned about 90 x 37 um: routed, its far leaf buffers saw a 412 ps edge and the gated read-data trees came out up to 156 ps later than the tree estimate (run routing-4). The flow therefore clusters those sinks within 20 um, which gives 34 clusters and one more level; on the same placement the worst clock-buffer input slew at global routing fell from 436 ps to 102 ps. Routed in run routing-5, the buffer manager met hold, and no clock pin's edge was slower than 40.7 ps at TT against 60 ps. One gated tree still starts late there, behind the net ``delaynet_18_clk``: the tree builder joined leaf buffers north and south of a bank-2 register file into it, and the router, with M1 to M4 blocked over the macro, took the net east around it, 151.6 um for pins within 15 x 40 um (run routing-5). The cause was the capacity that global routing held back: the channel between bank 2's link columns carries the buses of every register file north of it, and with 15% of M5 kept back there the router found no track for the net. The flow therefore keeps the 15% on M2 to M4, where the register files' M4 pins crowd, and gives M5 and M6 their whole capacity at global routing. On the same tree database the net's guide then stays in the channel (89.5 um), and the late read-data register is clocked 25 ps after the register mean at global routing, against 84 ps before. Routed in run routing-7, the buffer manager's port registers lie within 42.3 ps of the mean at SS (94.1 ps before), and its clocks pass sign-off.
 

@@ -3,18 +3,18 @@ tm_bufmgr,bench_bist_cycles,1293
 tm_bufmgr,bench_dequeue_per_kcycle,1000
 tm_bufmgr,bench_enqueue_per_kcycle,1000
 tm_bufmgr,bench_single_queue_interval,5
-tm_bufmgr,cell_area_um2,3626.02
+tm_bufmgr,cell_area_um2,3810.92
 tm_bufmgr,core_area_um2,18223.8
 tm_bufmgr,die_area_um2,18815.4
 tm_bufmgr,excepted_endpoints,0
 tm_bufmgr,exceptions,9
-tm_bufmgr,hold_slack_ns,0.009979
+tm_bufmgr,hold_slack_ns,0.014584
 tm_bufmgr,period_ns,1.06667
-tm_bufmgr,power_mw,136.281
-tm_bufmgr,setup_slack_ns,0.011662
+tm_bufmgr,power_mw,136.331
+tm_bufmgr,setup_slack_ns,0.010056
 tm_bufmgr,synth_cells,21016
 tm_bufmgr,timed_endpoints,38180
-tm_bufmgr,wire_length_um,269302
+tm_bufmgr,wire_length_um,271823
 tm_qsched,bench_bist_cycles,1293
 tm_qsched,bench_dequeue_per_kcycle,1000
 tm_qsched,bench_enqueue_per_kcycle,1000
@@ -35,15 +35,15 @@ tm_slice,bench_bist_cycles,1293
 tm_slice,bench_dequeue_per_kcycle,1000
 tm_slice,bench_enqueue_per_kcycle,1000
 tm_slice,bench_single_queue_interval,5
-tm_slice,cell_area_um2,1633.03
+tm_slice,cell_area_um2,1617.8
 tm_slice,core_area_um2,77121
 tm_slice,die_area_um2,78408
 tm_slice,excepted_endpoints,0
 tm_slice,exceptions,9
-tm_slice,hold_slack_ns,0.02205
+tm_slice,hold_slack_ns,0.028673
 tm_slice,period_ns,1.06667
-tm_slice,power_mw,106.107
-tm_slice,setup_slack_ns,0.030629
+tm_slice,power_mw,106.061
+tm_slice,setup_slack_ns,0.012404
 tm_slice,synth_cells,7343
 tm_slice,timed_endpoints,14616
-tm_slice,wire_length_um,199628
+tm_slice,wire_length_um,198460

@@ -4,29 +4,27 @@ Grenfell-TM is one egress traffic manager slice of a 12.8 Tb/s switch. It keeps 
 
 ![Routed slice](doc/images/tm_slice_routed.png)
 
-The picture is the routed top level of run routing-11, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
+The picture is the routed top level of run routing-12, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
 
 ## Status
 
-**The slice is not signed off.** In the latest run `signoff run` passes at both partitions and fails at the top on its clock slew alone, and one of the project's own checks, the buffer manager's clock tree shift, fails.
+**`signoff run` passes at every level, but the slice is not signed off**, because flat timing misses by 1.8 ps on one endpoint in the same run.
 
-The latest run is routing-11 (runs/routing-11.rst): `make signoff` from a clean clone of commit 2509631, in one start, 3 hours 10 minutes. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run. Its verdicts:
+Run routing-12 (runs/routing-12.rst) is `make signoff` from a clean clone of commit b2444a7, brought to commit cf9c31e before its top stage began (that commit changes only the top's tree stage and documents, so no partition stage was rebuilt), in one start. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run. Its verdicts:
 
 - tm_qsched: **SIGNOFF PASS**, 27 checks passed: setup +10.0 ps, hold +10.5 ps, port skew 19.8 ps.
-- tm_bufmgr: **SIGNOFF PASS**, 27 checks passed: setup +11.7 ps, hold +10.0 ps, port skew 39.9 ps.
-- tm_slice: **SIGNOFF FAIL** on clocks, 28 checks passed: setup +30.6 ps, hold +22.1 ps, port skew 16.4 ps; the clock slew at TT is 76.6 ps against 60 ps at three registers.
+- tm_bufmgr: **SIGNOFF PASS**, 27 checks passed: setup +10.1 ps, hold +14.6 ps, port skew 41.9 ps.
+- tm_slice: **SIGNOFF PASS**, 29 checks passed, levels included: setup +12.4 ps, hold +28.7 ps, port skew 16.5 ps.
 
-What routing-11 closed:
+What the last two runs closed:
 
-- The clock report passes: the flat spread of clock arrivals is 72.9 ps at SS and 76.0 ps at FF against the plan's 100 ps (126.3 and 105.5 ps in routing-10), and tm_bufmgr's skew is 48.6 ps at SS (71.3 ps in routing-10). The top lines up the middle of every branch's range of register clock arrivals, with each partition's range measured on its routed registers and the channel registers as a branch of their own, and the buffer manager delays its early clock gates and leaf buffers after its tree (runs/clock-balance-1.rst).
-- Flat timing still passes in all four modes: setup +8.5 ps at SS, hold +10.5 ps at FF, the cross-partition paths +41.2 ps at worst.
+- The clock report passes since routing-11: the flat spread of clock arrivals is 72.4 ps at SS and 74.8 ps at FF against the plan's 100 ps (126.3 and 105.5 ps in routing-10), and tm_bufmgr's skew is 49.5 ps at SS (71.3 ps in routing-10). The top lines up the middle of every branch's range of register clock arrivals, with each partition's range measured on its routed registers and the channel registers as a branch of their own, and the buffer manager delays its early clock gates and leaf buffers after its tree (runs/clock-balance-1.rst).
+- The buffer manager repairs hold before routing with 25 ps, which covers the shift of its gated trees from the tree estimate to the routed result (+11.5 ps; +17.5 ps in routing-11 with 15 ps of margin).
+- The top moves registers that the tree builder hangs on a distant leaf to the nearest leaf of their tree. In routing-11 three registers 79 um from their leaf buffer failed sign-off's clock slew (76.6 ps at TT against 60 ps); in routing-12 the worst clock pin sees 31.3 ps.
 
 What is open (signoff/pending):
 
-- Top clock slew: the tree builder hung three enqueue front-end registers on a leaf buffer 79 um away, whose far end sees 76.6 ps at TT. Commit cf9c31e moves every register farther than 30 um from its leaf buffer to the nearest leaf of its tree. It was tried on a copy of the top's tree stage only.
-- Tree shift: the buffer manager's gated trees land up to 17.5 ps later against its free tree than the tree estimate gave. Commit b2444a7 holds the shift to the hold margin of the repairs made on the estimate, which must cover it (15 ps until then, against the routed hold ECO's 10 ps before), and repairs the buffer manager with 25 ps. On a routed copy its shift was +11.5 ps, its skew 49.5 ps and the flow's hold after the ECOs +14.2 ps at FF. No sign-off ran on the copy.
-
-Run routing-12 builds both commits and has not finished, so none of its figures are here.
+- Flat timing: setup -1.8 ps at SS in func and mbist on one endpoint, from the top's `u_port_selector.grant_valid[0]` into `u_qsched0/u_selector.first_winner_q[10]` (+8.5 ps at worst in routing-11). The top's sign-off, which times the same path on the scheduler's timing view, passes it. In flat timing the scheduler's register is clocked 53.7 ps before the top's launching register, with the 5% derates on both trees, and the top's half of the path takes 380 ps through two repeaters in the band. Shift and capture pass, and hold passes in every mode.
 
 **Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
 
@@ -36,36 +34,36 @@ The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has f
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-11 |
-| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-11 |
-| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-11 |
+| Enqueues per 1,000 cycles, all ports backlogged | at least 990 | 1,000 | signoff bench, routing-12 |
+| Dequeues per 1,000 cycles | at least 990 | 1,000 | signoff bench, routing-12 |
+| Longest interval between dequeues of one backlogged queue | 6 cycles | 5 | signoff bench, routing-12 |
 | Grant to next head back from link memory | 6 cycles | 4 (by the pipeline, edges 1 to 5) | doc/plan.rst, bench single_queue |
-| March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routed netlists with SDF delays at SS, pass and fault runs | signoff bench, scripts/bist/bist_sim.sh, routing-11 |
-| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-11 |
-| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-11 |
-| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-11 |
-| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +10.0 ps; tm_bufmgr +11.7 ps; tm_slice +30.6 ps | signoff slack, routing-11 |
-| Hold at SS and FF, all modes | 0 | tm_qsched +10.5 ps; tm_bufmgr +10.0 ps; tm_slice +22.1 ps | signoff slack, routing-11 |
-| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.47%; tm_slice 0.92% | signoff ir, routing-11 |
-| Partition drop plus top drop, each rail | 3% | 1.38% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-11 |
-| Power at TT | (none) | tm_qsched 20.84 mW and tm_bufmgr 136.28 mW with the register files at Liberty power; tm_slice 106.11 mW with them at the specification's estimates | signoff power, routing-11 |
-| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-11 |
-| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 19.8 ps; tm_bufmgr 39.9 ps; tm_slice 16.4 ps | signoff clocks, routing-11 |
-| Clock slew at TT | 60 ps | tm_qsched 25.1 ps; tm_bufmgr 26.6 ps; **tm_slice 76.6 ps, 3 of 1,361 pins over** | signoff clocks, routing-11 |
-| Gated clock trees against the free tree, routed against the estimate | the level's hold margin before routing, 15 ps in this run | tm_qsched -3.8 ps; **tm_bufmgr +17.5 ps at SS** (+15.3 ps at FF) | scripts/flow/tree_shift.sh, routing-11, whose own check still held it to 10 ps |
-| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 250.6 and 36.9 ps; tm_bufmgr 323.0 and 48.6 ps at SS | scripts/flow/clock_report.sh, routing-11 |
-| Spread of clock arrivals, flat | 100 ps (plan) | 72.9 ps at SS, 76.0 ps at FF | scripts/flow/clock_report.sh, routing-11 |
-| Slew | 320 ps | tm_qsched 284.3 ps; tm_bufmgr 300.4 ps; tm_slice 190.3 ps | signoff electrical, routing-11 |
-| SLVT share of cells | at most 28% | 7.9% of the whole slice | scripts/flow/check_targets.sh, routing-11 |
-| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-11 |
-| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-11 |
-| Flat timing across the levels with extracted parasitics | 0 | setup +8.5 ps at SS (func), hold +10.5 ps at FF, all four modes; the cross-partition paths +41.2 ps at worst (the candidate path from `u_qsched1`) | scripts/flow/flat_timing.sh, routing-11 |
-| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-11 |
-| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-11 |
-| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-11 |
-| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-11 |
+| March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routed netlists with SDF delays at SS, pass and fault runs | signoff bench, scripts/bist/bist_sim.sh, routing-12 |
+| RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-12 |
+| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-12 |
+| No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-12 |
+| Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +10.0 ps; tm_bufmgr +10.1 ps; tm_slice +12.4 ps | signoff slack, routing-12 |
+| Hold at SS and FF, all modes | 0 | tm_qsched +10.5 ps; tm_bufmgr +14.6 ps; tm_slice +28.7 ps | signoff slack, routing-12 |
+| Static IR drop | partitions 1%, top 2% | tm_qsched 0.49%; tm_bufmgr 0.47%; tm_slice 0.92% | signoff ir, routing-12 |
+| Partition drop plus top drop, each rail | 3% | 1.38% worst (tm_qsched VSS and the top) | scripts/flow/check_targets.sh, routing-12 |
+| Power at TT | (none) | tm_qsched 20.84 mW and tm_bufmgr 136.33 mW with the register files at Liberty power; tm_slice 106.06 mW with them at the specification's estimates | signoff power, routing-12 |
+| DRC, LVS, routing, equivalence, crossings | no violation | pass at every level | signoff, routing-12 |
+| Port registers within 5% of the mean clock arrival | 53 ps | tm_qsched 19.8 ps; tm_bufmgr 41.9 ps; tm_slice 16.5 ps | signoff clocks, routing-12 |
+| Clock slew at TT | 60 ps | tm_qsched 25.1 ps; tm_bufmgr 25.8 ps; tm_slice 31.3 ps | signoff clocks, routing-12 |
+| Gated clock trees against the free tree, routed against the estimate | the level's hold margin before routing, 15 ps in tm_qsched and 25 ps in tm_bufmgr | tm_qsched -3.8 ps; tm_bufmgr +11.5 ps at SS (+11.1 ps at FF) | scripts/flow/tree_shift.sh, routing-12 |
+| Partition clock tree | 350 ps insertion, 60 ps skew (plan) | tm_qsched 250.6 and 36.9 ps; tm_bufmgr 325.1 and 49.5 ps at SS | scripts/flow/clock_report.sh, routing-12 |
+| Spread of clock arrivals, flat | 100 ps (plan) | 72.4 ps at SS, 74.8 ps at FF | scripts/flow/clock_report.sh, routing-12 |
+| Slew | 320 ps | tm_qsched 284.3 ps; tm_bufmgr 299.7 ps; tm_slice 186.9 ps | signoff electrical, routing-12 |
+| SLVT share of cells | at most 28% | 7.7% of the whole slice | scripts/flow/check_targets.sh, routing-12 |
+| Scan chains | at most 400 flops | 16 a scheduler, 12 in the buffer manager, 8 at the top, longest 316; flushed intact at every level | scripts/scan/scan_sim.sh, routing-12 |
+| Macro outputs bypassed in capture | read-data registers hold | every read-data register of every level holds, every observation flop matches | scripts/scan/scan_sim.sh, routing-12 |
+| Flat timing across the levels with extracted parasitics | 0 | **setup -1.8 ps at SS** (func and mbist, one endpoint), hold +10.5 ps at FF, all four modes; the cross-partition paths +3.7 ps at worst (the candidate path from `u_qsched0`) | scripts/flow/flat_timing.sh, routing-12 |
+| Cells, tm_qsched (ceiling) | 48,000 | 27,541 logic cells after routing | signoff size, routing-12 |
+| Cells, tm_bufmgr (ceiling) | 36,000 | 19,076 | signoff size, routing-12 |
+| Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-12 |
+| Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-12 |
 
-The figures come from run routing-11 at commit 2509631. The commits after it change records and documents, the buffer manager's hold margin before routing with the tree shift check's limit (b2444a7), and the top's clock leaves (cf9c31e), which no finished run has built yet. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
+The figures come from run routing-12, built from commit cf9c31e. The commits after it change records and documents only. Open items with their figures are listed in signoff/pending. runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
