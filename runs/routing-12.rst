@@ -16,7 +16,7 @@ Verdicts
    tree_shift: PASS tm_qsched, largest gated shift over the free tree ss -3.8 ps, ff -3.5 ps, limit 15 ps
    tree_shift: PASS tm_bufmgr, largest gated shift over the free tree ss +11.5 ps, ff +11.1 ps, limit 25 ps
 
-The run's own checks, in its order: floorplan and scan targets pass at all three levels, the scan shift and capture simulation passes (84 chains, longest 316), the four-state simulation passes, flat timing fails by 1.8 ps on one endpoint (below), the clock report passes, both tree shifts pass, the target check passes (SLVT 7.7% of the slice, worst shared drop 1.38%), and memory BIST on the routed netlists with SDF delays at SS passes its pass and fault runs (1,293 cycles). The flat timing, clock report, tree shift and target lines here were taken with the same scripts on the run's build folder, beside the run, while its own copies of those checks and its hand-off were still running.
+The run's own checks, in its order: floorplan and scan targets pass at all three levels, the scan shift and capture simulation passes (84 chains, longest 316), the four-state simulation passes, flat timing fails by 1.8 ps on one endpoint (below), the clock report passes, both tree shifts pass, the target check passes (SLVT 7.7% of the slice, worst shared drop 1.38%), and memory BIST on the routed netlists with SDF delays at SS passes its pass and fault runs (1,293 cycles). The flat timing line is the run's own. The clock report, tree shift and target lines were taken with the same scripts on the run's build folder, beside the run, while its own copies of those checks and its hand-off were still running.
 
 The buffer manager
 ------------------
