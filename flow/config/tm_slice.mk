@@ -34,6 +34,14 @@ export PARTITION_CHANNEL = 10.368
 # and the stock timing reports after global routing did not end there.
 export SKIP_REPORT_METRICS = 1
 
+# The top repairs its paths into and out of the partitions on their
+# timing views. Flat timing of run routing-12 read the grant path into
+# u_qsched0 at least 14 ps worse than the top's timing on the views (the capture
+# register is clocked ahead of the partition's mean, with derates on the
+# partition's tree), so the top's setup margin covers that gap on top
+# of the common 10 ps.
+export SETUP_SLACK_MARGIN = 25
+
 # Hold at the ports came out up to 30 ps worse after routing than the
 # flow's estimate after the tree, so the top repairs with more margin.
 export HOLD_SLACK_MARGIN = 45
