@@ -483,6 +483,8 @@ Every mode is timed for setup at SS (0.63 V, 100 C) and for hold at SS and FF (0
 
 The flow reads each level's SDC in a mode of its own, ``flow``. It is func with ``test_mode`` and ``scan_en`` timed as static inputs that arrive with the clock rather than held by case analysis, so that their nets are buffered, the observation flip-flops are clocked, and the scan paths of every mode get hold repair. Sign-off reads the same SDC in each of the four modes.
 
+Setup repair aims past the target by a margin. The partitions repair with 10 ps, which covers the difference seen between the flow's last timing and sign-off's. The top repairs with 25 ps. The top times its paths into and out of the partitions on their timing views, and a view has one setup and one hold value for each input pin, taken at the slew that the partition's own input drive gives the pin (15.5 ps at the scheduler's ``grant_valid``), with the partition's clock tree counted without the early derate. In the slice the top's long nets bring those pins slews of up to 185 ps at SS, and the partition's first cell is then slower than its view says. In run routing-13 the views gave the pin ``u_qsched0/grant_valid`` +45.5 ps, where flat timing gave the grant path through it +1.6 ps, a gap larger than any margin. Flat timing of both levels together (``scripts/flow/flat_timing.sh``) is therefore the check of every path that crosses a partition's edge, and record Routing 13 gives the measurement and the limit on pin slew that was tried.
+
 RTL freeze
 ----------
 

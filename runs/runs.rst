@@ -456,5 +456,32 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 0
      - 0
      - 1,617.8 cells, 53,796 partitions
+   * - routing-13
+     - tm_qsched
+     - GDS, sign-off
+     - 10.0
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 4,496.5 cells, 468 macros
+   * - routing-13
+     - tm_bufmgr
+     - GDS, sign-off
+     - 10.1
+     - 0
+     - 14.6
+     - 0
+     - 0
+     - 3,810.9 cells, 6,742 macros
+   * - routing-13
+     - tm_slice
+     - GDS, sign-off
+     - 20.6
+     - 0
+     - 28.5
+     - 0
+     - 0
+     - 1,619.4 cells, 53,796 partitions
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.

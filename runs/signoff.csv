@@ -35,15 +35,15 @@ tm_slice,bench_bist_cycles,1293
 tm_slice,bench_dequeue_per_kcycle,1000
 tm_slice,bench_enqueue_per_kcycle,1000
 tm_slice,bench_single_queue_interval,5
-tm_slice,cell_area_um2,1617.8
+tm_slice,cell_area_um2,1619.44
 tm_slice,core_area_um2,77121
 tm_slice,die_area_um2,78408
 tm_slice,excepted_endpoints,0
 tm_slice,exceptions,9
-tm_slice,hold_slack_ns,0.028673
+tm_slice,hold_slack_ns,0.028499
 tm_slice,period_ns,1.06667
-tm_slice,power_mw,106.061
-tm_slice,setup_slack_ns,0.012404
+tm_slice,power_mw,106.063
+tm_slice,setup_slack_ns,0.020646
 tm_slice,synth_cells,7343
 tm_slice,timed_endpoints,14616
-tm_slice,wire_length_um,198460
+tm_slice,wire_length_um,198470

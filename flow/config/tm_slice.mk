@@ -34,12 +34,14 @@ export PARTITION_CHANNEL = 10.368
 # and the stock timing reports after global routing did not end there.
 export SKIP_REPORT_METRICS = 1
 
-# The top repairs its paths into and out of the partitions on their
-# timing views. Flat timing of run routing-12 read the grant path into
-# u_qsched0 at least 14 ps worse than the top's timing on the views (the capture
-# register is clocked ahead of the partition's mean, with derates on the
-# partition's tree), so the top's setup margin covers that gap on top
-# of the common 10 ps.
+# The top repairs setup with 25 ps of margin, against the common 10 ps.
+# It was raised for the grant path into u_qsched0, which flat timing read
+# at least 14 ps worse than the top's timing on the partition views in
+# run routing-12. It did not reach that path: in run routing-13 the views
+# gave the path's pin +45.5 ps where flat timing gave the path +1.6 ps,
+# because a view takes each input pin's values at the slew of the
+# partition's own input drive and its clock tree without the early
+# derate. Flat timing judges the paths into the partitions.
 export SETUP_SLACK_MARGIN = 25
 
 # Hold at the ports came out up to 30 ps worse after routing than the
