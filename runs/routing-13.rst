@@ -66,6 +66,8 @@ The rest, a few picoseconds, comes from the slower edge that the input buffer pa
 
 A limit on slew at the partitions' input pins was tried on a second copy, rebuilt from the floorplan in the same way: ``max_transition`` of 60 ps written into every input pin of both partitions' views, which the top's repair then keeps. It inserted 689 buffers on 487 nets and brought ``grant_valid``'s pin to 28.9 ps and the top's half of the grant path, from the launching clock pin to the scheduler's input buffer, from 377.4 to 360.7 ps. Flat timing moved only from +1.6 to +2.3 ps on the same path, because that placement clocked the launching register 8.6 ps later and the capturing register 7.6 ps earlier, and the top's view-based worst setup fell from +20.6 to +6.9 ps with the added buffers. The limit is not in the flow.
 
+A second weakness was found on a third copy, built from the floorplan with the top's setup margin at 50 ps, the size of the gap above. Its tree stage stopped in the top's clock balance (``flow/hooks/top_clock_balance.tcl``). The balance takes the clock pins of each register group north of the band by the names that the database gives them, whose bus brackets keep their escapes, and the timer finds no pin by such a name. In this run the group behind ``clkbuf_north_0`` has 22 registers, and the timer found only the 5 without brackets; the 17 others, all address and element registers of the BIST sequencer, were missed with an ``STA-0363`` warning at every measurement, so the group's middle was taken over 5 registers. On the copy, every register of one group had brackets, no pin was found and the stage stopped. Taking the groups' clock pins from the timer's own register pins, matched by their names without escapes, let that copy's tree stage finish; that change is not in the flow, because this run was built without it, and the copy with the 50 ps margin gave no timing.
+
 What is open
 ------------
 

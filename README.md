@@ -26,6 +26,7 @@ What the last three runs closed:
 What stays weak, though no check fails:
 
 - The grant path into `u_qsched0` passes flat timing by 1.6 ps, and the top's own repair cannot see that figure. The top times the path on the scheduler's timing view, which gives its pin +45.5 ps: a view takes each input pin's values at the slew of the partition's own input drive (15.5 ps there, against 97.6 ps that the top's repeater brings) and counts the partition's clock tree without the early derate. The top's setup margin was raised from 10 to 25 ps for this path and did not reach it; the 3.4 ps gained over routing-12 came from small moves of the placement. A slew limit of 60 ps on the partitions' input pins, tried on a copy of the top, sped the top's half of the path by 17 ps but left flat timing at +2.3 ps, because the clocks of that placement moved the other way (runs/routing-13.rst). A later placement of the top may lose the path again, so flat timing stays the judge of every path across a partition's edge.
+- The top's clock balance (flow/hooks/top_clock_balance.tcl) measures each group of registers north of the band by the names that the database gives them, whose bus brackets keep their escapes, and the timer then finds only the registers without brackets: in routing-13, the middle of the 22 registers behind `clkbuf_north_0` was taken over the 5 without brackets, and the 17 others were missed, each with a warning at every measurement. On a copy of the top built with a 50 ps setup margin, every register of a group had brackets, and the top's tree stage stopped with an error. Taking the groups' clock pins from the timer's own register pins mends it on that copy; the change is not in the flow, because routing-13 was built without it.
 
 **Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
 
