@@ -34,7 +34,8 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_REPO)/flow/pin_order.tcl \
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,scan_stitch.tcl pre_resize.tcl pre_detail_place.tcl post_place.tcl) \
 	$(addprefix $(FLOW_REPO)/scripts/flow/,scan_chains.tcl flow_checks.tcl)
 
-FLOW_CTS_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_cts.tcl post_cts.tcl top_clock_balance.tcl partition_clock_balance.tcl)
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_cts.tcl post_cts.tcl top_clock_balance.tcl partition_clock_balance.tcl) \
+	$(FLOW_REPO)/scripts/flow/clock_groups.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_REPO)/flow/config/common.mk $(FLOW_REPO)/flow/hooks/global_route_bufmgr.tcl
 FLOW_FINAL_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,pre_final_report.tcl)
 

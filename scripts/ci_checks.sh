@@ -60,6 +60,12 @@ status=$?
 tail -1 build/ci/test_check_floorplan.log
 record test_check_floorplan $status
 
+step "clock group lookup on bracketed register names"
+REPO=$PWD openroad -exit -no_init -threads 1 scripts/flow/test_clock_groups.tcl > build/ci/test_clock_groups.log 2>&1
+status=$?
+grep '^test_clock_groups:' build/ci/test_clock_groups.log
+record test_clock_groups $status
+
 step "flow: tm_bufmgr synthesis"
 make --no-print-directory bufmgr-synth FLOW_CORES=6 > build/ci/bufmgr_synth.log 2>&1
 status=$?
@@ -89,7 +95,7 @@ cat build/ci/function.log
 record function $status
 
 echo
-passed=$(( 10 - ${#failed[@]} ))
+passed=$(( 11 - ${#failed[@]} ))
 echo "ci_checks: finished in $(( $(date +%s) - started )) s"
 echo "ci_checks: $passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -57,7 +57,7 @@ proc arrival_middle {pins} {
         }
     }
     if {$low eq ""} {
-        error "clock balance: no clock arrival at [get_full_name [lindex $pins 0]] and the rest"
+        error "clock balance: no clock arrival at any of [llength $pins] clock pins"
     }
     return [expr {($low + $high) / 2.0}]
 }
@@ -94,30 +94,14 @@ set partitions $::balance_partitions
 # tree, so each group is a branch of its own. Left out, the group stayed
 # 45 ps before the middle of the top's registers once those were delayed
 # to the partitions.
-set ::balance_north [dict create]
+source $::env(REPO)/scripts/flow/clock_groups.tcl
+set ::balance_north [clock_groups $block clkbuf_north_*]
 set ::balance_north_pins [dict create]
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_north_* [$inst getName]]} continue
-    set sinks {}
-    set nets [list [[$inst findITerm Y] getNet]]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set load [$iterm getInst]
-                if {[[$load getMaster] isSequential]} {
-                    set pin "[$load getName]/[[$iterm getMTerm] getName]"
-                    lappend sinks $pin
-                    dict set ::balance_north_pins [string map {\\ ""} $pin] 1
-                } elseif {[string match BUF* [[$load getMaster] getName]]} {
-                    lappend next [[$load findITerm Y] getNet]
-                }
-            }
-        }
-        set nets $next
+dict for {name pins} $::balance_north {
+    foreach pin $pins {
+        dict set ::balance_north_pins [string map {\\ ""} [get_full_name $pin]] $name
     }
-    dict set ::balance_north [$inst getName] $sinks
+    puts "clock balance: $name drives [llength $pins] registers"
 }
 
 set ::balance_top_pins [top_register_pins $partitions]
@@ -186,8 +170,8 @@ proc balance_measure {} {
     foreach name $::balance_partitions {
         dict set arrivals $name [expr {[pin_arrival $name/clk] + [dict get $::balance_latency $name]}]
     }
-    dict for {name sinks} $::balance_north {
-        dict set arrivals $name [arrival_middle [get_pins $sinks]]
+    dict for {name pins} $::balance_north {
+        dict set arrivals $name [arrival_middle $pins]
     }
     return $arrivals
 }
