@@ -101,7 +101,7 @@ proc eco_parasitics {spef} {
         if {$name eq "" || [string match Found* $name]} continue
         set pin [get_pins -quiet $name]
         set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             lappend missing $name
         }
     }
@@ -343,19 +343,19 @@ if {$step eq "swap"} {
         # than twice the hold margin stay: in routing-7 four buffers of
         # one input path, each with 10.2 ps of hold at FF, took it to
         # -2.0 ps together.
-        set names {}
+        set instances [dict create]
         foreach path_end $ends {
             foreach pin [[$path_end path] pins] {
-                lappend names [get_full_name $pin]
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm ne "NULL"} {
+                    dict set instances [[$iterm getInst] getName] [$iterm getInst]
+                }
             }
         }
         set chosen [dict create]
         set held [dict create]
-        foreach name [lsort -unique $names] {
-            set slash [string last / $name]
-            if {$slash < 0} continue
-            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL" || [$inst isDoNotTouch] || [eco_drives_clock $inst]} continue
+        foreach inst [dict values $instances] {
+            if {[$inst isDoNotTouch] || [eco_drives_clock $inst]} continue
             if {[dict exists $held [$inst getName]] || [dict exists $chosen [$inst getName]]} continue
             if {[eco_hold_slack $inst] < 2 * $hold_margin} {
                 dict set held [$inst getName] 1
@@ -783,6 +783,9 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        }
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "hold_eco: blocked pin $pin not found in the repaired block"

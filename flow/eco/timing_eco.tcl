@@ -92,12 +92,13 @@ for {set round 0} {$round < 100} {incr round} {
     if {![llength $ends]} break
     set round_swaps 0
     foreach path_end $ends {
+        # Map each pin through the database, because a timer name of a
+        # register on a bus keeps no escapes and findInst misses it.
         foreach pin [[$path_end path] pins] {
-            set name [get_full_name $pin]
-            set slash [string last / $name]
-            if {$slash < 0} continue
-            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL" || [$inst isDoNotTouch] || [eco_drives_clock $inst]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch] || [eco_drives_clock $inst]} continue
             set twin [slvt_twin $inst]
             if {$twin eq "NULL"} continue
             $inst swapMaster $twin

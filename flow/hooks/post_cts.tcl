@@ -19,7 +19,7 @@ if {$::env(DESIGN_NAME) ne "tm_slice"} {
     set port [$block findBTerm clk]
     set loads {}
     foreach iterm [[$port getNet] getITerms] {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend loads [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     set box [$port getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]

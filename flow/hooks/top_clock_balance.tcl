@@ -154,7 +154,7 @@ foreach iterm [$root_net getITerms] {
         }
     }
     if {!$leads} {
-        lappend register_loads "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend register_loads [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
 }
 puts "clock balance: root net [$root_net getName], [llength $register_loads] loads toward the top's registers"

@@ -61,7 +61,7 @@ proc macros_by_bank {} {
     set groups {}
     set index 0
     foreach inst [macros_by_name] {
-        if {![regexp {bank\w*?\[?([0-9]+)} [$inst getName] -> bank]} {
+        if {![regexp {bank\w*?\[?([0-9]+)} [string map {\\ ""} [$inst getName]] -> bank]} {
             set bank [expr {$index / 6}]
             puts "macros: no bank index in [$inst getName], taken as bank $bank"
         }

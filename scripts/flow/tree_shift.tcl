@@ -103,7 +103,7 @@ if {$stage eq "final"} {
         if {$name eq "" || [string match Found* $name]} continue
         set pin [get_pins -quiet $name]
         set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             lappend missing $name
         }
     }
