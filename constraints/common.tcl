@@ -80,6 +80,26 @@ proc partition_port_budgets {level clock period} {
     }
 }
 
+# Partition drive and load from the budget file, grouped by value. The
+# transition replaces a driving cell, which would take precedence over it.
+proc partition_drive_and_load {level} {
+    set groups {}
+    foreach port [data_ports input] {
+        dict lappend groups [budget_electrical $level input [get_full_name $port]] $port
+    }
+    dict for {transition ports} $groups {
+        set_input_transition -max $transition $ports
+        set_input_transition -min $::budget_transition_min $ports
+    }
+    set groups {}
+    foreach port [data_ports output] {
+        dict lappend groups [budget_electrical $level output [get_full_name $port]] $port
+    }
+    dict for {load ports} $groups {
+        set_load $load $ports
+    }
+}
+
 # OCV derates on cells and nets, early and late.
 proc ocv_derates {} {
     set_timing_derate -early -cell_delay 0.95

@@ -446,6 +446,20 @@ The shares are derived from the routed levels of run routing-3 (commit 1e3fa99),
 
 The scheduler's candidate segment reaches 219 ps at ``u_qsched3``, which 15% of the period would not cover, so the scheduler keeps 25% and the top 75%. The top's candidate segment from ``u_qsched0`` is 811 ps, 11 ps over its share. That path misses flat by 21.2 ps because the candidate registers of ``u_qsched0`` are clocked 137 ps after the top's grant registers, and no split of the period between the levels mends that. The buffer manager's return segment is 120 ps for every copy, which fits 18% (192 ps) but not 10%. The head's top segment is at most 291 ps, which fits 30% (320 ps). Placement trials of the present outline missed the scheduler's 50% by up to 48 ps, and with 52% the first attempt of run routing-4 met setup after the tree, so the scheduler takes 52% (555 ps) and the buffer manager gives up the 2%. The port budgets in the sign-off configurations of both partitions follow the same split (48% outside on ``head_*``, 82% on ``return_*``). The link read needs at most 284 ps at the top and 609 ps in the buffer manager, within 35% and 65%.
 
+The grant reaches a scheduler's registers through its decode logic, so it is budgeted like an ordinary input, with the top's grant register and wire outside. Measured the same way on run routing-13, the top's segment from the grant register reaches 339.1 ps (31.8%) at ``u_qsched0`` and 330.5 ps at ``u_qsched3``, over the 30% that it had (290.2 and 269.3 ps at ``u_qsched1`` and ``u_qsched2``). The scheduler's segment is at most 660.0 ps (61.9%). The top therefore takes 35% (373 ps) on ``grant_*`` and the scheduler 65% (693 ps).
+
+Drive and load
+~~~~~~~~~~~~~~
+
+A partition's timing depends on the transition at its inputs and the load on its outputs, so both are part of its budget. On run routing-13, the top delivered 97.6 ps at the median partition input pin at SS, and 645 of the 852 pins saw 60 ps or more (up to 185.5 ps), because the top's repair held its nets only to 160 ps (200 ps with a 20% margin). Pins within 10 um of their driver saw 39.9 ps at the median. The partitions' inputs are therefore budgeted at 60 ps, which a top buffer within about 10 um of the pin meets with the repair's 20% margin. The configuration bus, BIST bus, scan inputs and reset are registered at the partition's edge and carry slack of 100 ps and more, so they take 100 ps. Hold is timed at 8 ps, the transition of a strong driver next to the pin. The top's nets on partition outputs carried 5.5 fF at the median and 18.3 fF at the 95th percentile (22.5 fF at most), so every output is budgeted at 20 fF.
+
+The partitions' flow constraints take these figures (set_input_transition and set_load), and their timing views are written from them. Each view pin carries its transition as max_transition and its load as max_capacitance, so the top's repair holds every partition pin to its budget. Sign-off of a partition alone keeps the driver and load of its configuration (a BUFx4 and 6 fF).
+
+Timing views
+~~~~~~~~~~~~
+
+The views are written by OpenSTA's write_timing_model, which takes no timing derate into account, while flat timing derates the partition's data paths late and its clock tree early. The views therefore read every input pin better than flat timing: on run routing-13, 1,378 of the 1,390 timed partition pins, by a median of 33.5 ps at the inputs and up to 55.9 ps (``u_qsched0/grant_valid`` +45.5 ps on the views against +1.6 ps flat). The view writer measures, for each input, the setup and hold slack of its paths with the derates and without them, each launched by an ideal clock edge, and adds the difference to the pin's setup and hold values. On tm_qsched at SS that adds 40.2 ps to ``grant_valid``'s setup and 19.4 ps at the median input. Output arcs need no such step, because the top derates a view's arcs like any cell's.
+
 .. list-table:: Limits
    :header-rows: 1
 

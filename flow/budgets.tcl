@@ -37,12 +37,14 @@ set budget_default_input 0.50
 #
 # The grant and the allocation handshake reach registers through decode
 # logic (the grant updates the granted queue's state), so the top keeps
-# only its register and wire, 30% and 35%.
+# its register and wire, 35% each. The grant's top segment measured
+# 339 ps (31.8%) from the grant register to u_qsched0 in routing-13,
+# over the 30% it had.
 set budget_ports {
     tm_qsched {
         output cand_*   0.75
         input  head_*   0.48
-        input  grant_*  0.30
+        input  grant_*  0.35
         output ready    0.70
         output scan_out* 0.55
     }
@@ -85,3 +87,44 @@ proc budget_share {level direction port} {
 set budget_top_streams 0.40
 set budget_top_credits 0.55
 set budget_top_test 0.40
+
+# Partition drive and load
+#
+# Each partition input is timed at the slowest transition that the top
+# may deliver to it, and each output at the load that the top may hang
+# on it. The partitions' flow constraints and timing views take these
+# figures, and the views carry them as max_transition and
+# max_capacitance, which the top's repair then holds. Hold is timed at
+# the fastest transition, a strong driver beside the pin. Port patterns
+# are matched in order and the first match wins. The figures are derived
+# in the plan (Budgets).
+set budget_transition_min 8.0
+set budget_electrical {
+    tm_qsched {
+        input  bus_*     100.0
+        input  bist_*    100.0
+        input  scan_in*  100.0
+        input  rst_n     100.0
+        input  *          60.0
+        output *          20.0
+    }
+    tm_bufmgr {
+        input  bus_*     100.0
+        input  bist_*    100.0
+        input  scan_in*  100.0
+        input  rst_n     100.0
+        input  *          60.0
+        output *          20.0
+    }
+}
+
+# Transition (ps) at an input, or load (fF) on an output, of LEVEL
+proc budget_electrical {level direction port} {
+    global budget_electrical
+    foreach {kind pattern value} [dict get $budget_electrical $level] {
+        if {$kind eq $direction && [string match $pattern $port]} {
+            return $value
+        }
+    }
+    error "budget: no $direction drive or load for $level port $port"
+}

@@ -134,17 +134,20 @@ $(eval $(call flow_level,tm_bufmgr,bufmgr,bufmgr,$(FLOW_REPO)/flow/hooks/fastrou
 
 # Hand-off views of each routed partition. Each corner's timing model is
 # written in a session of its own, because with several corners loaded
-# the fast model takes the slow clock-to-output delays. The insertion
+# the fast model takes the slow clock-to-output delays. The views carry
+# the budget's drive and load limits and the derates that the model
+# writer leaves out. The insertion
 # delays of the partition's registers go beside them for the top's clock
 # balance.
 FLOW_VIEWS = $(FLOW_BUILD)/handoff
 
 define flow_views
-$(FLOW_VIEWS)/$(1).done: $(FLOW_BUILD)/$(1)/final.done
+$(eval $(call flow_hash,$(1),views,$(addprefix $(FLOW_REPO)/scripts/flow/,write_view.tcl view_limits.tcl) $(FLOW_REPO)/flow/budgets.tcl))
+$(FLOW_VIEWS)/$(1).done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/views.hash
 	mkdir -p $(FLOW_VIEWS)
-	$(call flow_orfs,$(1)) do-generate_abstract CORNERS=slow
-	$(call flow_orfs,$(1)) do-generate_abstract CORNERS=typical
-	$(call flow_orfs,$(1)) do-generate_abstract CORNERS=fast
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/scripts/flow/write_view.tcl RUN_LOG_NAME_STEM=view_slow CORNERS=slow
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/scripts/flow/write_view.tcl RUN_LOG_NAME_STEM=view_typical CORNERS=typical
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/scripts/flow/write_view.tcl RUN_LOG_NAME_STEM=view_fast CORNERS=fast
 	cd $(call flow_results,$(1)) && cp $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(FLOW_VIEWS)/
 	cd $(call flow_results,$(1)) && cp 6_final.gds $(FLOW_VIEWS)/$(1).gds
 	cd $(call flow_results,$(1)) && cp 6_final.v $(FLOW_VIEWS)/$(1).v

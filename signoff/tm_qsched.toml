@@ -38,7 +38,7 @@ input_pct = [0, 48]
 
 [[timing.port]]
 name = ["grant_*"]
-input_pct = [0, 30]
+input_pct = [0, 35]
 
 [[timing.port]]
 name = ["scan_out*"]

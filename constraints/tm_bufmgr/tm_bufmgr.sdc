@@ -53,16 +53,20 @@ switch $mode {
 }
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [data_ports input]
+# Sign-off and the routed ECO time the ports behind a buffer, as the
+# sign-off configuration states. The flow takes the top's transitions and
+# loads from the budget file, and so do the timing views written from
+# its constraints. The clock port gets its driver only at sign-off,
+# because the views would count it into every arc.
+set signoff_drive [expr {[info exists ::env(SIGNOFF_CORNER)] || [info exists ::SIGNOFF_CORNER] || [info exists ::eco_clock_driver]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [ports_of {test_mode scan_en}]
-# Sign-off holds the clock port to a driver as well, and so does the
-# routed ECO, which judges its repair as sign-off does. The rest of the
-# flow leaves it off, because the partition's timing views would count it
-# into every arc.
-if {[info exists ::env(SIGNOFF_CORNER)] || [info exists ::SIGNOFF_CORNER] || [info exists ::eco_clock_driver]} {
+if {$signoff_drive} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [data_ports input]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [ports_of clk]
+    set_load 6.0 [all_outputs]
+} else {
+    partition_drive_and_load tm_bufmgr
 }
-set_load 6.0 [all_outputs]
 
 # Port budgets
 partition_port_budgets tm_bufmgr clk $period

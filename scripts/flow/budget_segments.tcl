@@ -77,12 +77,15 @@ set candidate_source [expr {1.0 - [budget_share tm_qsched output cand_valid]}]
 set head_source [expr {1.0 - [budget_share tm_bufmgr output return_valid]}]
 set head_sink [expr {1.0 - [budget_share tm_qsched input head_valid]}]
 set link_top [budget_share tm_bufmgr input link_read_valid]
+set grant_top [budget_share tm_qsched input grant_valid]
 set paths {}
 foreach instance {u_qsched0 u_qsched1 u_qsched2 u_qsched3} {
     lappend paths "candidate $instance" {} $instance/cand_* \
         [list $instance $candidate_source top [expr {1.0 - $candidate_source}]]
     lappend paths "head $instance" u_bufmgr/return_* $instance/head_* \
         [list u_bufmgr $head_source top [expr {1.0 - $head_source - $head_sink}] $instance $head_sink]
+    lappend paths "grant $instance" {} $instance/grant_* \
+        [list top $grant_top $instance [expr {1.0 - $grant_top}]]
 }
 lappend paths "link_read" {} u_bufmgr/link_read_* [list top $link_top u_bufmgr [expr {1.0 - $link_top}]]
 
