@@ -94,6 +94,12 @@ status=$?
 tail -1 build/logs/signoff_tm_slice.log
 record signoff_tm_slice $status
 
+# Report of the top's view slack against flat slack at every partition
+# pin; it fails only where a timer cannot run or a pin goes untimed.
+step "view and flat slack at the partition pins, beside the checks below"
+scripts/flow/view_flat.sh build --out build/view-flat > build/logs/view_flat.log 2>&1 &
+view_flat_job=$!
+
 # Checks of the targets that the sign-off command does not measure
 for level in tm_qsched tm_bufmgr tm_slice; do
   step "floorplan and scan targets: $level"
@@ -150,6 +156,11 @@ step "memory BIST at speed on the routed netlists"
 wait $bist_job
 record bist_sim $?
 tail -5 build/logs/bist_sim.log
+
+step "view and flat slack at the partition pins"
+wait $view_flat_job
+record view_flat $?
+tail -5 build/logs/view_flat.log
 
 step "done"
 echo "signoff_all: ${#failed[@]} failed: ${failed[*]:-none}"
