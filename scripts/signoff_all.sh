@@ -157,6 +157,10 @@ wait $bist_job
 record bist_sim $?
 tail -5 build/logs/bist_sim.log
 
+step "layout pictures"
+make --no-print-directory pictures > build/logs/pictures.log 2>&1
+record pictures $?
+
 step "view and flat slack at the partition pins"
 wait $view_flat_job
 record view_flat $?

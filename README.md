@@ -4,7 +4,7 @@ Grenfell-TM is one egress traffic manager slice of a 12.8 Tb/s switch. It keeps 
 
 ![Routed slice](doc/images/tm_slice_routed.png)
 
-The picture is the routed top level of run routing-13, with its five partitions drawn as their abstracts: four schedulers and the buffer manager in one row, the band of top logic along the south edge and the test strip along the north edge, under the M7 to M9 power straps. The routed partitions of the same run are in doc/images/.
+The picture is the routed slice of run routing-13, drawn by `make pictures` without the power grid: the four schedulers and the buffer manager in one row with their register files, the top's cells in the band along the south edge and the test strip along the north edge, and the top's wiring in grey. The routed partitions of the same run are in doc/images/.
 
 ## Status
 
