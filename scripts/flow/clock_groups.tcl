@@ -17,6 +17,7 @@ proc clock_groups {block pattern} {
         while {[llength $nets]} {
             set next {}
             foreach net $nets {
+                if {$net eq "NULL"} continue
                 foreach iterm [$net getITerms] {
                     if {[$iterm isOutputSignal]} continue
                     set load [$iterm getInst]
@@ -30,6 +31,10 @@ proc clock_groups {block pattern} {
                 }
             }
             set nets $next
+        }
+        if {!$count} {
+            puts "clock groups: [$inst getName] drives no register, left out"
+            continue
         }
         dict set groups [$inst getName] {}
         dict set counts [$inst getName] $count
