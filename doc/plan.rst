@@ -328,6 +328,8 @@ Widths are whole steps of 1.728 um and heights of 2.16 um, so that every partiti
 
 Each partition has its functional pins on its south edge, its test pins on its north edge and its clock pin at the middle of its south edge. ``u_qsched2`` and ``u_qsched3`` are mirrored about the vertical axis, so each pair's candidate, grant and head pins face the buffer manager. The candidate pins of the outer copies ``u_qsched0`` and ``u_qsched3`` lie about 150 um from the port selector at the centre of the band, and the budgets must hold for them.
 
+The port selector is held at the centre. Left free, placement pulled its round-robin logic and grant registers toward the credit counters by the east edge: in run routing-13 the grant registers stood at x = 250 um, 50 um east of the middle line, and the west copies' candidate and grant paths carried about 100 um more wire than their mirrors (candidate slack 12.0 ps at ``u_qsched0`` against 84.5 ps at ``u_qsched3``, grant path +1.6 against +51.5 ps). The floorplan therefore fixes the selector's 51 registers on the middle line in the band's north rows, grant registers nearest the line, through global placement, which pulls the selector's logic to them, and releases them before legalisation (``flow/hooks/selector_anchor.tcl``).
+
 In the buffer manager each bank is a stripe 30.1 um wide. It holds two columns of three 128-word macros in its north part, 100.8 um high, with their pin edges facing the bank logic between them. The two columns and their halos take 20.7 um, which leaves about 9.4 um for that logic. The bank's port logic fills the 44 um below the macros. Each scheduler keeps its port registers along its south edge and its two macros at its north end, with the pin edges facing the logic.
 
 Rows narrower than 2 um, which a macro's halo or a partition's edge can leave, are removed with their end caps before the grid is built, because no strap reaches their rails.

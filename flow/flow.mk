@@ -29,7 +29,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_REPO)/rtl/tm_pkg.sv $(sort $(wildcard $(FLOW_REPO)/rt
 	$(FLOW_REPO)/constraints/common.tcl $(FLOW_REPO)/flow/budgets.tcl $(FLOW_REPO)/flow/hooks/synth_keep.tcl
 FLOW_FLOORPLAN_INPUTS = $(FLOW_REPO)/flow/pin_order.tcl \
 	$(addprefix $(FLOW_REPO)/flow/hooks/,pins.tcl macros.tcl pre_floorplan.tcl floorplan.tcl \
-		pdn_partition.tcl pdn_top.tcl post_pdn.tcl remove_slivers.tcl) \
+		pdn_partition.tcl pdn_top.tcl post_pdn.tcl selector_anchor.tcl remove_slivers.tcl) \
 	$(addprefix $(FLOW_REPO)/scripts/flow/,pins_util.tcl floorplan_util.tcl flow_checks.tcl scan_replace.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_REPO)/flow/hooks/,scan_stitch.tcl pre_resize.tcl pre_detail_place.tcl post_place.tcl) \
 	$(addprefix $(FLOW_REPO)/scripts/flow/,scan_chains.tcl flow_checks.tcl)

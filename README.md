@@ -8,31 +8,10 @@ The picture is the routed slice of run routing-13, drawn by `make pictures` with
 
 ## Status
 
-**The slice is signed off in run routing-13.** `signoff run` gives SIGNOFF PASS at all three levels, and the project's own checks pass on the same results: flat timing in all four modes, the drop budget, the clock report, the tree shifts, the floorplan, scan and target checks, the scan simulation, the four-state simulation and memory BIST on the routed netlists. signoff/pending is empty.
-
-Run routing-13 (runs/routing-13.rst) is `make signoff` from a clean clone of commit 8a4a0bc with an empty build folder, in one start, at seven threads a level. Every level went to GDS, through `signoff run` (every check, all four modes) and through the project's own checks. Every figure in the table below comes from that run. Its verdicts:
-
-- tm_qsched: **SIGNOFF PASS**, 27 checks passed: setup +10.0 ps, hold +10.5 ps, port skew 19.8 ps.
-- tm_bufmgr: **SIGNOFF PASS**, 27 checks passed: setup +10.1 ps, hold +14.6 ps, port skew 41.9 ps.
-- tm_slice: **SIGNOFF PASS**, 29 checks passed, levels included: setup +20.6 ps, hold +28.5 ps, port skew 14.5 ps.
-
-What the last three runs closed:
-
-- The clock report passes since routing-11: the flat spread of clock arrivals is 73.1 ps at SS and 75.9 ps at FF against the plan's 100 ps (126.3 and 105.5 ps in routing-10), and tm_bufmgr's skew is 49.5 ps at SS (71.3 ps in routing-10). The top lines up the middle of every branch's range of register clock arrivals, with each partition's range measured on its routed registers and the channel registers as a branch of their own, and the buffer manager delays its early clock gates and leaf buffers after its tree (runs/clock-balance-1.rst).
-- The buffer manager repairs hold before routing with 25 ps, which covers the shift of its gated trees from the tree estimate to the routed result (+11.5 ps; +17.5 ps in routing-11 with 15 ps of margin).
-- The top moves registers that the tree builder hangs on a distant leaf to the nearest leaf of their tree. In routing-11 three registers 79 um from their leaf buffer failed sign-off's clock slew (76.6 ps at TT against 60 ps); in routing-13 the worst clock pin sees 30.1 ps.
-- Flat timing passes: setup +1.6 ps on the grant path from `u_port_selector.grant_valid[0]` into `u_qsched0/u_selector.first_winner_q[10]` (-1.8 ps in routing-12).
-
-What stays weak, though no check fails:
-
-- The grant path into `u_qsched0` passes flat timing by 1.6 ps, and the top's own repair cannot see that figure. The top times the path on the scheduler's timing view, which gives its pin +45.5 ps: a view takes each input pin's values at the slew of the partition's own input drive (15.5 ps there, against 97.6 ps that the top's repeater brings) and counts the partition's clock tree without the early derate. The top's setup margin was raised from 10 to 25 ps for this path and did not reach it; the 3.4 ps gained over routing-12 came from small moves of the placement. A slew limit of 60 ps on the partitions' input pins, tried on a copy of the top, sped the top's half of the path by 17 ps but left flat timing at +2.3 ps, because the clocks of that placement moved the other way (runs/routing-13.rst). A later placement of the top may lose the path again, so flat timing stays the judge of every path across a partition's edge.
-- The top's clock balance (flow/hooks/top_clock_balance.tcl) measures each group of registers north of the band by the names that the database gives them, whose bus brackets keep their escapes, and the timer then finds only the registers without brackets: in routing-13, the middle of the 22 registers behind `clkbuf_north_0` was taken over the 5 without brackets, and the 17 others were missed, each with a warning at every measurement. On a copy of the top built with a 50 ps setup margin, every register of a group had brackets, and the top's tree stage stopped with an error. Taking the groups' clock pins from the timer's own register pins mends it on that copy; the change is not in the flow, because routing-13 was built without it.
-
-**Release 1.0** is still commit fe1c333, built by run routing-6 (runs/routing-6.rst, runs/release-1.0-manifest.rst). It goes out with the slice not signed off.
-
-The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has followed it, with its reason listed there: the top's one-drop-a-cycle assertion waits for the first reset, a simulation-only change.
-
-`make handoff` wrote the 34 views of every level with a manifest in routing-13 (build/handoff), and the pin-order file matches the table in doc/integration.rst (Pins). Loaded in a fresh OpenROAD session, the slice's abstract and Liberty time `enq_data[0]` to its register with setup 549.9 ps and hold -60.2 ps at slow (467.5 and -73.6 ps at fast), with the chip's clock taken at the slice's clock pin with no latency and the pin's minimum input delay at 0 ps. That check judges that the model times the pin, not the slack. Sign-off's port hold, which counts from the mean clock arrival at the top's registers, passes. In routing-8 the hold was +113.7 ps at slow, with the top's registers clocked 52 ps earlier.
+- **Signed off in run routing-13**, `make signoff` from a clean clone of commit 8a4a0bc: SIGNOFF PASS at tm_qsched, tm_bufmgr and tm_slice, and every own check passes (flat timing, drop budget, clock report, tree shifts, floorplan, scan and target checks, scan and four-state simulations, BIST on the routed netlists). signoff/pending is empty. The table below comes from that run, and runs/routing-13.rst records it.
+- **Release 1.0** is commit fe1c333 (run routing-6), which went out with the slice not signed off. Release 1.1 is not yet built.
+- **Open**: the commits after 8a4a0bc change the flow and have not been through a full run. They give the partitions budgets for input transition and output load, write the partitions' views with the derates that the model writer leaves out and with the budget as pin limits, give the top 35% on `grant_*`, mend the top's clock balance and other lookups that missed bus-bracket names, and report view against flat slack at every partition pin. In routing-13 the grant path into `u_qsched0` passed flat timing by only 1.6 ps, because the views read it 43.9 ps better than it is, and the top's clock balance measured 5 of the 22 registers of one north group (runs/routing-13.rst).
+- The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,7 +44,7 @@ The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). One change has f
 | Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-13 |
 | Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-13 |
 
-The figures come from run routing-13, built from commit 8a4a0bc. The commits after it change records, documents and comments only. signoff/pending is empty. runs/ has the table of runs and a record of each run that decided something.
+Every figure comes from run routing-13, built from commit 8a4a0bc. The hand-off of that run (34 views, pin order matching doc/integration.rst) is described in doc/integration.rst, and runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
@@ -83,6 +62,7 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make early` | `signoff --early` on every level |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode for every level, with a manifest, in build/handoff |
 | `make bist-gatesim` | memory BIST on the routed netlists of all levels at 1.0667 ns, a pass run and a fault run |
+| `make pictures` | layout pictures of the routed levels, in build/pictures |
 
 The test command is `make test`.
 
