@@ -142,7 +142,7 @@ $(eval $(call flow_level,tm_bufmgr,bufmgr,bufmgr,$(FLOW_REPO)/flow/hooks/fastrou
 FLOW_VIEWS = $(FLOW_BUILD)/handoff
 
 define flow_views
-$(eval $(call flow_hash,$(1),views,$(addprefix $(FLOW_REPO)/scripts/flow/,write_view.tcl view_limits.tcl) $(FLOW_REPO)/flow/budgets.tcl))
+$(eval $(call flow_hash,$(1),views,$(addprefix $(FLOW_REPO)/scripts/flow/,write_view.tcl view_derates.tcl view_limits.tcl) $(FLOW_REPO)/flow/budgets.tcl))
 $(FLOW_VIEWS)/$(1).done: $(FLOW_BUILD)/$(1)/final.done $(FLOW_BUILD)/$(1)/views.hash
 	mkdir -p $(FLOW_VIEWS)
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/scripts/flow/write_view.tcl RUN_LOG_NAME_STEM=view_slow CORNERS=slow

@@ -1,14 +1,16 @@
 # Port budget limits in a partition timing view
 
 # Usage: tclsh view_limits.tcl LEVEL VIEW.lib [PENALTIES]
-# Each input pin takes its budgeted transition as max_transition and each
-# output pin its budgeted load as max_capacitance, so that the top's
-# repair holds the drive and load at which the view was written. A
+# Each input pin of a partition takes its budgeted transition as
+# max_transition and each output pin its budgeted load as
+# max_capacitance, so that the top's repair holds the drive and load at
+# which the view was written. A
 # penalties file (port, setup ps, hold ps) adds to the pin's setup and
 # hold constraints the derates that the model writer leaves out.
 lassign $argv level view penalty_file
 set repo [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $repo/flow/budgets.tcl
+set budgeted [dict exists $budget_electrical $level]
 
 set handle [open $view]
 set text [read $handle]
@@ -53,12 +55,13 @@ set pin {}
 set check {}
 set limited 0
 set counts [dict create input 0 output 0 shifted 0]
-set found [dict create]
+set seen [dict create]
 foreach line [split $text "\n"] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
         set pin $name
         set check {}
         set limited 0
+        dict set seen $name 1
     } elseif {[regexp {^\s*bus\(} $line]} {
         set pin {}
     } elseif {[regexp {timing_type : (setup|hold)_} $line -> kind]} {
@@ -67,13 +70,12 @@ foreach line [split $text "\n"] {
         lassign [dict get $penalties $pin] setup hold
         set line [shift_values $line [expr {$check eq "setup" ? $setup : $hold}]]
         dict incr counts shifted
-        dict set found $pin 1
     }
     lappend result $line
     if {$pin eq "" || $limited || ![regexp {^(\s*)direction : (input|output);} $line -> indent direction]} continue
     set limited 1
     set port [lindex [split $pin {[}] 0]
-    if {$port ni {clk test_mode scan_en VDD VSS}} {
+    if {$budgeted && $port ni {clk test_mode scan_en VDD VSS}} {
         set value [budget_electrical $level $direction $port]
         if {$direction eq "input"} {
             lappend result "${indent}max_transition : $value;"
@@ -83,16 +85,16 @@ foreach line [split $text "\n"] {
         dict incr counts $direction
     }
 }
-if {[dict get $counts input] == 0 || [dict get $counts output] == 0} {
+if {$budgeted && ([dict get $counts input] == 0 || [dict get $counts output] == 0)} {
     puts "view_limits: FAIL no signal pins found in $view"
     exit 1
 }
 
-# Every penalty with a check in the view must have landed
+# Every penalty must name a pin of the view
 set missed 0
 dict for {name values} $penalties {
-    if {![dict exists $found $name] && ([lindex $values 0] > 0 || [lindex $values 1] > 0) && [regexp "pin\\(\"[string map {[ \\[ ] \\]} $name]\"\\)\[^p\]*timing_type : (setup|hold)" $text]} {
-        puts "view_limits: FAIL penalty of $name not applied"
+    if {![dict exists $seen $name]} {
+        puts "view_limits: FAIL the view has no pin $name"
         incr missed
     }
 }

@@ -159,6 +159,15 @@ switch $step {
         if {!$arcs} {
             fail "$output has no setup arc"
         }
+
+        # Add the derates that the model leaves out, and a partition's limits
+        source $::env(REPO)/scripts/flow/view_derates.tcl
+        set penalties [file rootname $::env(HANDOFF_MODEL_SDC)]_derates.txt
+        view_derates $penalties
+        if {[catch {exec tclsh $::env(REPO)/scripts/flow/view_limits.tcl $level $output $penalties} message]} {
+            fail "$output: $message"
+        }
+        puts "views: $message"
     }
 
     sdc {
