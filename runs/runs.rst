@@ -483,5 +483,41 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 0
      - 0
      - 1,619.4 cells, 53,796 partitions
+   * - views-1
+     - tm_qsched
+     - global route
+     - 9.6
+     - 0
+     - 15.0
+     - 0
+     - 
+     - 
+   * - views-1
+     - tm_bufmgr
+     - global route
+     - 10.5
+     - 0
+     - 24.1
+     - 0
+     - 
+     - 
+   * - views-1
+     - tm_slice, without anchors (on routing-13 partitions)
+     - global route
+     - 13.6
+     - 0
+     - 44.9
+     - 0
+     - 
+     - 
+   * - views-1
+     - tm_slice, selector anchors (on routing-13 partitions)
+     - global route
+     - 25.7
+     - 0
+     - 45.0
+     - 0
+     - 
+     - 
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.
