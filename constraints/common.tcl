@@ -80,9 +80,10 @@ proc partition_port_budgets {level clock period} {
     }
 }
 
-# Partition drive and load from the budget file, grouped by value. The
-# transition replaces a driving cell, which would take precedence over it.
-proc partition_drive_and_load {level} {
+# Partition input transitions from the budget file, grouped by value.
+# A driving cell takes precedence over a transition, so the ports must
+# have none.
+proc partition_transitions {level} {
     set groups {}
     foreach port [data_ports input] {
         dict lappend groups [budget_electrical $level input [get_full_name $port]] $port
@@ -91,6 +92,10 @@ proc partition_drive_and_load {level} {
         set_input_transition -max $transition $ports
         set_input_transition -min $::budget_transition_min $ports
     }
+}
+
+# Partition output loads from the budget file, grouped by value.
+proc partition_loads {level} {
     set groups {}
     foreach port [data_ports output] {
         dict lappend groups [budget_electrical $level output [get_full_name $port]] $port

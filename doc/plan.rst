@@ -455,7 +455,7 @@ Drive and load
 
 A partition's timing depends on the transition at its inputs and the load on its outputs, so both are part of its budget. On run routing-13, the top delivered 97.6 ps at the median partition input pin at SS, and 645 of the 852 pins saw 60 ps or more (up to 185.5 ps), because the top's repair held its nets only to 160 ps (200 ps with a 20% margin). Pins within 10 um of their driver saw 39.9 ps at the median. The partitions' inputs are therefore budgeted at 60 ps, which a top buffer within about 10 um of the pin meets with the repair's 20% margin. The configuration bus, BIST bus, scan inputs and reset are registered at the partition's edge and carry slack of 100 ps and more, so they take 100 ps. Hold is timed at 8 ps, the transition of a strong driver next to the pin. The top's nets on partition outputs carried 5.5 fF at the median and 18.3 fF at the 95th percentile (22.5 fF at most), so every output is budgeted at 20 fF.
 
-The partitions' flow constraints take these figures (set_input_transition and set_load), and their timing views are written from them. Each view pin carries its transition as max_transition and its load as max_capacitance, so the top's repair holds every partition pin to its budget. Sign-off of a partition alone keeps the driver and load of its configuration (a BUFx4 and 6 fF).
+The partitions' flow constraints take the loads, and their timing views are written at the transitions. Each view pin carries its transition as max_transition and its load as max_capacitance, so the top's repair holds every partition pin to its budget. The flow keeps sign-off's BUFx4 driver on every input, because sign-off of a partition alone times its inputs behind that driver (and 6 fF on its outputs), and the driver's delay adds to every input path. A flow that timed its inputs at the bare transition instead repaired too little: in run routing-14 the scheduler's routed ECO, timing as sign-off does, read -13.0 ps where the flow's own timing read none.
 
 Timing views
 ~~~~~~~~~~~~

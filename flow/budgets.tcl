@@ -92,8 +92,8 @@ set budget_top_test 0.40
 #
 # Each partition input is timed at the slowest transition that the top
 # may deliver to it, and each output at the load that the top may hang
-# on it. The partitions' flow constraints and timing views take these
-# figures, and the views carry them as max_transition and
+# on it. The timing views are written at these transitions and the flow
+# takes the loads. The views carry both as max_transition and
 # max_capacitance, which the top's repair then holds. Hold is timed at
 # the fastest transition, a strong driver beside the pin. Port patterns
 # are matched in order and the first match wins. The figures are derived

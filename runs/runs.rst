@@ -519,5 +519,14 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 0
      - 
      - 
+   * - routing-14
+     - tm_qsched
+     - hold ECO, stopped
+     - -13.0
+     - 
+     - 1.7
+     - 0
+     - 
+     - 
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.

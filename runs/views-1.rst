@@ -35,7 +35,7 @@ Changes
 -------
 
 - The partitions' views are written by ``scripts/flow/write_view.tcl``, which adds each input's measured derate penalty to its setup and hold values (``scripts/flow/view_derates.tcl``) and writes the budget's transition and load onto the pins as max_transition and max_capacitance (``scripts/flow/view_limits.tcl``). The hand-off models get the same step.
-- The budget file gives each partition input a transition (60 ps, 100 ps on the configuration bus, BIST bus, scan inputs and reset) and each output a load (20 fF), derived in the plan (Budgets, Drive and load) from routing-13's pins. The partitions' flow constraints use them. Sign-off of a partition alone keeps its configuration's BUFx4 and 6 fF.
+- The budget file gives each partition input a transition (60 ps, 100 ps on the configuration bus, BIST bus, scan inputs and reset) and each output a load (20 fF), derived in the plan (Budgets, Drive and load) from routing-13's pins. The views are written at the transitions, and the partitions' flow takes the loads. In these trials the flow also timed its inputs at the transitions, without the BUFx4 driver that sign-off puts on them; run routing-14 showed that this repairs too little, and the driver was put back.
 - ``grant_*`` gives the top 35% instead of 30%, because the top's grant segment measured 339.1 ps (31.8%) at ``u_qsched0`` (``scripts/flow/budget_segments.tcl``, now with the grant path).
 - The floorplan holds the port selector's 51 registers on the partition row's middle line through global placement (``flow/hooks/selector_anchor.tcl``). In routing-13 they stood at x = 250 um, 50 um east of it, and the west copies' paths carried about 100 um more wire than their mirrors: candidate slack 12.0, 33.0, 159.2 and 84.5 ps from ``u_qsched0`` to ``u_qsched3``, and on the grant path the top's wire and repeaters took 172.8 ps to ``u_qsched0`` against 89.2 ps to ``u_qsched3``.
 

@@ -53,19 +53,19 @@ switch $mode {
 }
 
 # Drive and load
-# Sign-off and the routed ECO time the ports behind a buffer, as the
-# sign-off configuration states. The flow takes the top's transitions and
-# loads from the budget file, and so do the timing views written from
-# its constraints. The clock port gets its driver only at sign-off,
-# because the views would count it into every arc.
-set signoff_drive [expr {[info exists ::env(SIGNOFF_CORNER)] || [info exists ::SIGNOFF_CORNER] || [info exists ::eco_clock_driver]}]
+# Sign-off and the flow drive every input through a buffer, as the
+# sign-off configuration states, so that the flow repairs what sign-off
+# times. The flow takes the top's loads from the budget file. The timing
+# views are written at the budget's input transitions instead (see the
+# view writer). The clock port gets its driver only at sign-off and in
+# the routed ECO, because the views would count it into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [data_ports input]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [ports_of {test_mode scan_en}]
-if {$signoff_drive} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [data_ports input]
+if {[info exists ::env(SIGNOFF_CORNER)] || [info exists ::SIGNOFF_CORNER] || [info exists ::eco_clock_driver]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [ports_of clk]
     set_load 6.0 [all_outputs]
 } else {
-    partition_drive_and_load tm_bufmgr
+    partition_loads tm_bufmgr
 }
 
 # Port budgets

@@ -92,7 +92,8 @@ switch $step {
 
     model {
         # Drop the clock ports' driving cells from the final SDC, since
-        # write_timing_model would add that cell's delay to every arc.
+        # write_timing_model would add that cell's delay to every arc, and
+        # a partition's data inputs', which take the budget's transitions.
         set lines [split [read_text $::env(HANDOFF_SDC)] "\n"]
         set clocks [sdc_clock_ports $lines]
         if {![llength $clocks]} {
@@ -104,7 +105,7 @@ switch $step {
             set clock_driver 0
             if {[regexp {^set_driving_cell\s.*\[get_ports \{?([^\]\}]+)\}?\]} $line -> names]} {
                 foreach name $names {
-                    if {$name in $clocks} {
+                    if {$name in $clocks || ($level ne "tm_slice" && $name ni {test_mode scan_en})} {
                         set clock_driver 1
                     }
                 }
@@ -125,6 +126,14 @@ switch $step {
         read_design $odb
         read_sdc_clean $model_sdc
         read_parasitics
+
+        # Time a partition's inputs at its budget's transitions, as the
+        # flow's views are
+        if {$level ne "tm_slice"} {
+            set constraint_root $::env(REPO)
+            source $::env(REPO)/constraints/common.tcl
+            partition_transitions $level
+        }
 
         # Clocks as built, with no source latency
         set_propagated_clock [all_clocks]
