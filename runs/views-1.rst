@@ -1,7 +1,7 @@
 Views 1: partition views at the top's slews and derates, judged at global routing
 =================================================================================
 
-Run routing-13 signed off, but its grant path into ``u_qsched0`` passed flat timing by only 1.6 ps while the top, timing it on the schedulers' views, read +45.5 ps at the pin ``u_qsched0/grant_valid``. These trials found why the views read better than flat timing, changed how the partitions are budgeted and how their views are written, placed the port selector at the centre of the band, and judged each change at global routing. All of them went into run routing-14.
+Run routing-13 signed off, but its grant path into ``u_qsched0`` passed flat timing by only 1.6 ps while the top, timing it on the schedulers' views, read +45.5 ps at the pin ``u_qsched0/grant_valid``. These trials found why the views read better than flat timing, changed how the partitions are budgeted and how their views are written, placed the port selector at the centre of the band, and judged each change at global routing. All of them went into runs routing-14 and routing-15.
 
 View against flat slack
 -----------------------
@@ -70,13 +70,17 @@ The partitions were rebuilt to global routing with the new budgets. The tops wer
    * - ``cand_valid`` pin, ``u_qsched0`` to ``u_qsched3``
      - 27.2, 64.2, 183.0, 90.6
      - 38.2, 32.8, 160.8, 90.2
-     - 136.5, 182.0, 177.0, 32.1
+     - 85.3, 130.9, 125.8, 32.1
    * - Partition input pins above 60 ps
      - 651 of 847
      - 103
      - 99
 
-The routing-13 column reads the old views, which were optimistic by the derates, so its pin figures stand higher than the new views'. On the new views the anchors raise the top's worst slack from +13.6 to +25.7 ps and the west copies' grant and candidate pins by 25 to 150 ps. They do not make the outer copies equal: ``u_qsched3``'s candidate and grant pins read 32.1 and 28.0 ps against 136.5 and 51.7 ps at ``u_qsched0``. The cause was not found in the time of these trials (the selector's logic cells lost their hierarchy in synthesis and were not traced), and run routing-14 reports the flat figures of all four copies. The 99 pins above 60 ps at this stage were not broken down by group; 100 ps is allowed on part of them, and sign-off's slew check on the routed top judges every pin against its limit.
+Pin figures are the timer's slack property at the pin, except the anchored candidate pins, which are the worst path through the pin: there the property read 51.2 ps better than the path at three of the copies (136.5 against 85.3 ps at ``u_qsched0``), for a reason not found. The routing-13 column reads the old views, which were optimistic by the derates, so its pin figures stand higher than the new views'. On the new views the anchors raise the top's worst slack from +13.6 to +25.7 ps and the west copies' grant and candidate pins by 25 to 100 ps. They do not make the outer copies equal: ``u_qsched3``'s candidate and grant pins read 32.1 and 28.0 ps against 85.3 and 51.7 ps at ``u_qsched0``.
+
+The worst paths of the anchored top show why. The credit counters stay east of the middle (x 241 to 252 um), pulled by the ``credit_return`` pins on the east edge, and the eligibility gates of ports 2 and 3 and the grant inverters of those ports were placed among them. The east copies' candidate nets and grant trunks therefore pass through the counters and carry their load: from the partition's clock pin to the selector's middle logic ``u_qsched3`` takes 49.3 ps longer than ``u_qsched0``, and from the grant register to the partition pin 46.1 ps longer. The tree also launched ``u_qsched3`` 12.0 ps later, and the synthesized select logic is not mirror-symmetric.
+
+Holding the credit counters' registers too, mirrored about the middle line below the selector's rows, removed that asymmetry in three further builds to global routing (the two copies' segments within 1 to 8 ps), and raised the worse outer copy's candidate pin from 32.1 to 61.0 ps and its grant pin from 28.0 to 33.2 ps. It was not adopted, because in each of those builds the top's worst slack fell to between +3.0 and +8.1 ps, on port-input paths away from the selector (``enq_valid``, ``alloc_ready``, ``deq_ready``), with the mean clock arrival of the top's registers moved by up to 20 ps, and that has not been traced. The remaining gaps between the outer copies there (19.8 ps on the candidate pin, 13.1 ps on the grant pin) came mostly from the clock tree. Single pins moved by 20 to 40 ps between builds, so one build does not settle the choice. The 99 pins above 60 ps at this stage were not broken down by group; 100 ps is allowed on part of them, and sign-off's slew check on the routed top judges every pin against its limit.
 
 Name lookups
 ------------
@@ -118,4 +122,4 @@ Five lookups pass one escaped name at a time to the timer, which works because T
 Not run
 -------
 
-These trials stopped at global routing. Flat timing, hold at FF, detailed routing and sign-off of the changes come from run routing-14.
+These trials stopped at global routing. Flat timing, hold at FF, detailed routing and sign-off of the changes come from a full run.
