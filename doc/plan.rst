@@ -448,7 +448,7 @@ The shares are derived from the routed levels of run routing-3 (commit 1e3fa99),
 
 The scheduler's candidate segment reaches 219 ps at ``u_qsched3``, which 15% of the period would not cover, so the scheduler keeps 25% and the top 75%. The top's candidate segment from ``u_qsched0`` is 811 ps, 11 ps over its share. That path misses flat by 21.2 ps because the candidate registers of ``u_qsched0`` are clocked 137 ps after the top's grant registers, and no split of the period between the levels mends that. The buffer manager's return segment is 120 ps for every copy, which fits 18% (192 ps) but not 10%. The head's top segment is at most 291 ps, which fits 30% (320 ps). Placement trials of the present outline missed the scheduler's 50% by up to 48 ps, and with 52% the first attempt of run routing-4 met setup after the tree, so the scheduler takes 52% (555 ps) and the buffer manager gives up the 2%. The port budgets in the sign-off configurations of both partitions follow the same split (48% outside on ``head_*``, 82% on ``return_*``). The link read needs at most 284 ps at the top and 609 ps in the buffer manager, within 35% and 65%.
 
-The grant reaches a scheduler's registers through its decode logic, so it is budgeted like an ordinary input, with the top's grant register and wire outside. Measured the same way on run routing-13, the top's segment from the grant register reaches 339.1 ps (31.8%) at ``u_qsched0`` and 330.5 ps at ``u_qsched3``, over the 30% that it had (290.2 and 269.3 ps at ``u_qsched1`` and ``u_qsched2``). The scheduler's segment is at most 660.0 ps (61.9%). The top therefore takes 35% (373 ps) on ``grant_*`` and the scheduler 65% (693 ps).
+The grant reaches a scheduler's registers through its decode logic, so it is budgeted like an ordinary input, with the top's grant register and wire outside. Measured the same way on run routing-13, the top's segment from the grant register reaches 339.1 ps (31.8%) at ``u_qsched0`` and 330.5 ps at ``u_qsched3``, over the 30% that it had (290.2 and 269.3 ps at ``u_qsched1`` and ``u_qsched2``). The scheduler's segment is at most 660.0 ps (61.9%). The top therefore takes 35% (373 ps) on ``grant_*`` and the scheduler 65% (693 ps). The buffer manager's ``alloc_ready`` input comes straight from the slice's port, which leaves the slice 60% of the period, and in run routing-15 the top's wire and gate from the port to the buffer manager took 114.8 ps (10.8%). The buffer manager's ``alloc_*`` inputs therefore keep 48% inside, with 52% (555 ps) outside. At 35% outside the buffer manager had built the path into 185.9 ps of setup at its pin, and the top missed it by 16.2 ps.
 
 Drive and load
 ~~~~~~~~~~~~~~

@@ -35,11 +35,16 @@ set budget_default_input 0.50
 # mbist the path is timed against clk all the same, and the top keeps
 # 15% to carry it through the test strip to its own scan_out port.
 #
-# The grant and the allocation handshake reach registers through decode
-# logic (the grant updates the granted queue's state), so the top keeps
-# its register and wire, 35% each. The grant's top segment measured
-# 339 ps (31.8%) from the grant register to u_qsched0 in routing-13,
-# over the 30% it had.
+# The grant reaches registers through decode logic (the grant updates
+# the granted queue's state), so the top keeps its register and wire,
+# 35%. The grant's top segment measured 339 ps (31.8%) from the grant
+# register to u_qsched0 in routing-13, over the 30% it had.
+#
+# alloc_ready comes from the slice's own port, whose budget leaves the
+# slice 60% of the period, and the top's wire and gate to the buffer
+# manager took 114.8 ps (10.8%) in routing-15. The buffer manager's
+# allocation inputs therefore keep 48% inside. At 35% outside, routing-15
+# missed that path by 16.2 ps at the top.
 set budget_ports {
     tm_qsched {
         output cand_*   0.75
@@ -51,7 +56,7 @@ set budget_ports {
     tm_bufmgr {
         input  link_read_* 0.35
         output return_*    0.82
-        input  alloc_*     0.35
+        input  alloc_*     0.52
         output scan_out*   0.55
     }
 }

@@ -34,7 +34,7 @@ output_pct = [0, 82]
 
 [[timing.port]]
 name = ["alloc_*"]
-input_pct = [0, 35]
+input_pct = [0, 52]
 
 [[timing.port]]
 name = ["scan_out*"]
