@@ -548,12 +548,12 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 3,834.1 cells
    * - routing-15
      - tm_slice
-     - routed ECO
-     - -16.2
-     - 
-     - 29.5
+     - GDS, sign-off (fail)
+     - -16.8
+     - -16.8
+     - 29.6
      - 0
-     - 
-     - 
+     - 0
+     - 1,751.1 cells, partitions
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.

@@ -48,6 +48,12 @@ export SETUP_SLACK_MARGIN = 25
 # flow's estimate after the tree, so the top repairs with more margin.
 export HOLD_SLACK_MARGIN = 45
 
+# The partitions' views limit each output's load to its 20 fF budget. In
+# run routing-15 the routed top loaded up to 11 of them beyond it (24.5 fF
+# on a configuration read-data pin of u_qsched0), which the repair before
+# routing had held, so the top repairs capacitance with a quarter margin.
+export CAP_MARGIN = 25
+
 # The top's own step after the tree comes ahead of the common ones
 export POST_CTS_TCL = $(REPO)/flow/hooks/post_cts_top.tcl
 
