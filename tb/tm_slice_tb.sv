@@ -1236,8 +1236,11 @@ module tm_slice_tb;
     return (macro % 2 == 0) ? "u_tail_sram" : "u_shaper_sram";
   endfunction
 
-  // a stuck word in every macro at once, each at its own address
-  task automatic bist_every_macro(int pair_macro);
+  // A stuck word in every macro at once, each at its own address. Macros of
+  // the given parity stick their bit at 1 and the others at 0, and the BIST
+  // run calls this with both parities: a collar that writes and expects one
+  // background only passes a bit stuck at that same value.
+  task automatic bist_every_macro(int pair_macro, int parity);
     int address;
     logic [63:0] mask;
     reset_slice(16);
@@ -1251,7 +1254,7 @@ module tm_slice_tb;
       tm_macro_fault_pkg::table_name[macro] = macro_name(macro);
       tm_macro_fault_pkg::table_address[macro] = address;
       tm_macro_fault_pkg::table_mask[macro] = mask;
-      tm_macro_fault_pkg::table_value[macro] = (macro % 2 == 0 || macro == pair_macro) ? mask : '0;
+      tm_macro_fault_pkg::table_value[macro] = (macro % 2 == parity || macro == pair_macro) ? mask : '0;
       reference.bist_fail_expected[macro] = 1'b1;
       reference.bist_address_expected[macro] = address;
     end
@@ -1333,8 +1336,8 @@ module tm_slice_tb;
     bist_with_fault("g_bank[2]", "g_link[1]", 6 * 2 + 1, 37, 5, 1'b1);
     bist_with_fault("u_qsched1", "u_shaper_sram", 24 + 2 * 1 + 1, 20, 63, 1'b0);
     bist_with_fault("g_bank[3]", "g_free[0]", 6 * 3 + 4, 101, 17, 1'b1);
-    bist_every_macro(8);
-    bist_every_macro(29);
+    bist_every_macro(8, 0);
+    bist_every_macro(29, 1);
     bist_two_words(24, 9, 50);
 
     // clean traffic after the reset that follows BIST
