@@ -1077,17 +1077,79 @@ module tm_slice_tb;
   endfunction
 
   // Reset, then arm a flip once rst_n is high so that only the sweep can
-  // take it; writes made while rst_n is low are overwritten later.
-  task automatic reset_with_flip(string scope, string name, int address, logic [63:0] mask);
+  // take it; writes made while rst_n is low are overwritten later. With
+  // slot_errors set, the free-list words of arm_slot_errors are armed too.
+  task automatic reset_with_flip(string scope, string name, int address, logic [63:0] mask, bit slot_errors = 1'b0);
     clear_faults();
+    tm_macro_fault_pkg::table_clear();
     reset_remaining = 16;
     wait_cycles(2);
     for (int waited = 0; waited < 40 && since_rise < 0; waited++) wait_cycles(1);
     set_flip(scope, name, address, mask);
+    if (slot_errors) arm_slot_errors();
     for (int waited = 0; waited < RISE_LIMIT + 40 && !streams_up; waited++) wait_cycles(1);
     if (!streams_up) fail("streams not up after reset");
     if (tm_macro_fault_pkg::flip_enable) fail($sformatf("the reset sweep did not write word %0d of %s %s", address, scope, name));
+    if (tm_macro_fault_pkg::table_unspent() != 0) fail($sformatf("the reset sweep did not write %0d of the free-list words armed with errors", tm_macro_fault_pkg::table_unspent()));
+    tm_macro_fault_pkg::table_clear();
     clear_faults();
+  endtask
+
+  // Sweep errors in every bank's free list. Addresses 1 to 15 of both
+  // macros take a single error in each slot, at bit (address + slot) mod 15,
+  // so that every slot decoder meets all 15 bit positions, and address 16 of
+  // macro 0 takes a double error in each slot. Address 0 stays clean: the
+  // sweep writes it in every cycle of its reset, so a flip there is lost.
+  localparam int SLOT_ERROR_WORDS = 15;
+  localparam int SLOT_SINGLE_ERRORS = BANKS * 2 * SLOT_ERROR_WORDS * FREE_SLOTS_PER_WORD;
+  localparam int SLOT_DOUBLE_ERRORS = BANKS * FREE_SLOTS_PER_WORD;
+
+  function void arm_slot_errors();
+    int entry;
+    logic [63:0] mask;
+    entry = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        for (int address = 1; address <= SLOT_ERROR_WORDS + 1; address++) begin
+          if (address > SLOT_ERROR_WORDS && macro == 1) continue;
+          mask = '0;
+          for (int slot = 0; slot < FREE_SLOTS_PER_WORD; slot++) begin
+            if (address <= SLOT_ERROR_WORDS) mask[FREE_SLOT_WIDTH * slot + (address + slot) % FREE_SLOT_WIDTH] = 1'b1;
+            else mask |= 64'(15'h0401 << slot) << (FREE_SLOT_WIDTH * slot);
+          end
+          tm_macro_fault_pkg::table_enable[entry] = 1'b1;
+          tm_macro_fault_pkg::table_flip[entry] = 1'b1;
+          tm_macro_fault_pkg::table_scope[entry] = $sformatf("g_bank[%0d]", bank);
+          tm_macro_fault_pkg::table_name[entry] = $sformatf("g_free[%0d]", macro);
+          tm_macro_fault_pkg::table_address[entry] = address;
+          tm_macro_fault_pkg::table_mask[entry] = mask;
+          entry++;
+        end
+      end
+    end
+    tm_macro_fault_pkg::table_generation++;
+  endfunction
+
+  // drop pointers of one bank against a held allocation stream
+  task automatic return_held(int bank, int count);
+    int wanted;
+    int taken;
+    alloc_enable = 1'b0;
+    wait_cycles(4);
+    wanted = pool.size();
+    taken = 0;
+    foreach (pool[index]) begin
+      if (taken < count && pool[index] % BANKS == bank) begin
+        send_cell_with(bank, QUEUES_PER_PORT, pool[index]);
+        directed[directed.size() - 1].delay = 3;
+        taken++;
+      end
+    end
+    wait_directed(20 * count + 40);
+    wait_cycles(DROP_FREE_LAG + 4);
+    alloc_enable = 1'b1;
+    for (int waited = 0; waited < 200 && pool.size() < wanted; waited++) wait_cycles(1);
+    if (pool.size() != wanted) fail($sformatf("secded: %0d of %0d dropped pointers of bank %0d allocated again", pool.size() + count - wanted, count, bank));
   endtask
 
   function void clear_faults();
@@ -2090,23 +2152,36 @@ module tm_slice_tb;
     drain(4000);
     check_quiet();
 
-    // free-list slots spoilt by the sweep: one double and one single error
-    reset_with_flip("g_bank[1]", "g_free[1]", 127, (64'd1 << 2) | (64'd1 << 7) | (64'd1 << 18));
-    reference.free_corrected_low = 1;
-    reference.free_corrected_high = 1;
-    reference.free_uncorrectable_low = 1;
-    reference.free_uncorrectable_high = 1;
-    reference.free_count_slack = 1;
+    // free-list slots spoilt by the sweep
+    reset_with_flip("g_bank[1]", "g_free[1]", 127, (64'd1 << 2) | (64'd1 << 7) | (64'd1 << 18), 1'b1);
+    reference.free_corrected_low = 1 + SLOT_SINGLE_ERRORS;
+    reference.free_corrected_high = 1 + SLOT_SINGLE_ERRORS;
+    reference.free_uncorrectable_low = 1 + SLOT_DOUBLE_ERRORS;
+    reference.free_uncorrectable_high = 1 + SLOT_DOUBLE_ERRORS;
+    reference.free_count_slack = 1 + SLOT_DOUBLE_ERRORS;
     pool_limit = CELLS;
     quiet = 0;
     for (int waited = 0; waited < 6000 && quiet < 100; waited++) begin
       wait_cycles(1);
       quiet = alloc_valid ? 0 : quiet + 1;
     end
-    $display("bench: %0d pointers allocated after the free-list errors", reference.allocated_total);
-    if (reference.allocated_total != CELLS - 1) fail($sformatf("secded: %0d pointers allocated, expected %0d with one slot discarded", reference.allocated_total, CELLS - 1));
+    $display("bench: %0d pointers allocated after %0d single and %0d double free-list errors", reference.allocated_total, 1 + SLOT_SINGLE_ERRORS, 1 + SLOT_DOUBLE_ERRORS);
+    if (reference.allocated_total != CELLS - 1 - SLOT_DOUBLE_ERRORS) fail($sformatf("secded: %0d pointers allocated, expected %0d with %0d slots discarded", reference.allocated_total, CELLS - 1 - SLOT_DOUBLE_ERRORS, 1 + SLOT_DOUBLE_ERRORS));
     check_register(TARGET_BUFMGR, 16'h0012);
     check_register(TARGET_BUFMGR, 16'h0013);
+
+    // Every free list is now empty, and its words still hold the sweep's
+    // errors. Rounds of 1 to 13 dropped pointers against a held allocation
+    // stream fill the prefetch and then push one more pointer into the FIFO
+    // each round, so that its short reads end inside those words. The slots
+    // past a short read were counted when their pointers left, and must not
+    // be counted again.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int count = 1; count <= 13; count++) return_held(bank, count);
+      $display("bench: short free-list reads of bank %0d done at cycle %0d", bank, cycle);
+      check_register(TARGET_BUFMGR, 16'h0012);
+      check_register(TARGET_BUFMGR, 16'h0013);
+    end
 
     // recycle every pointer through the queues
     pool_limit = 4;

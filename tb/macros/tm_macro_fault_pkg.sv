@@ -19,12 +19,16 @@ package tm_macro_fault_pkg;
   // count of reads that met a write to the same word on the same edge
   int unsigned collisions = 0;
 
-  // Table of stuck words, one entry per macro at most. Bump
-  // table_generation after changing the table, so that each model finds
-  // its own entry again.
-  localparam int TABLE_ENTRIES = 40;
+  // Table of faulty words, each entry one word of the macros whose path
+  // holds both strings. An entry sticks its mask bits at its value on every
+  // write of the word, or with table_flip set inverts them once, on the
+  // next write, and then sets table_spent. Bump table_generation after
+  // changing the table, so that each model finds its own entries again.
+  localparam int TABLE_ENTRIES = 160;
   int unsigned table_generation = 0;
   bit table_enable [TABLE_ENTRIES];
+  bit table_flip [TABLE_ENTRIES];
+  bit table_spent [TABLE_ENTRIES];
   string table_scope [TABLE_ENTRIES];
   string table_name [TABLE_ENTRIES];
   int unsigned table_address [TABLE_ENTRIES];
@@ -35,18 +39,27 @@ package tm_macro_fault_pkg;
   function automatic void table_clear();
     for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
       table_enable[entry] = 1'b0;
+      table_flip[entry] = 1'b0;
+      table_spent[entry] = 1'b0;
       table_scope[entry] = "";
       table_name[entry] = "";
     end
     table_generation = table_generation + 1;
   endfunction
 
-  // the first enabled entry whose two strings occur in the path, or -1
-  function automatic int table_entry(string path);
+  // entry enabled and its strings in the path
+  function automatic bit table_matches(int entry, string path);
+    return table_enable[entry] && contains(path, table_scope[entry]) && contains(path, table_name[entry]);
+  endfunction
+
+  // flips not yet written
+  function automatic int table_unspent();
+    int count;
+    count = 0;
     for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-      if (table_enable[entry] && contains(path, table_scope[entry]) && contains(path, table_name[entry])) return entry;
+      if (table_enable[entry] && table_flip[entry] && !table_spent[entry]) count++;
     end
-    return -1;
+    return count;
   endfunction
 
   function automatic bit contains(string path, string part);

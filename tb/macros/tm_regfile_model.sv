@@ -16,7 +16,7 @@ module tm_regfile_model #(
 
   logic [63:0] memory [WORDS];
   logic [63:0] stored;
-  int          own_entry = -1;
+  int          own_entries [$];
   int unsigned seen_generation = 0;
 
   // fill with random contents, as after power-up
@@ -40,11 +40,22 @@ module tm_regfile_model #(
       end
     end
     if (seen_generation != tm_macro_fault_pkg::table_generation) begin
-      own_entry = tm_macro_fault_pkg::table_entry($sformatf("%m"));
+      own_entries.delete();
+      for (int entry = 0; entry < tm_macro_fault_pkg::TABLE_ENTRIES; entry++) begin
+        if (tm_macro_fault_pkg::table_matches(entry, $sformatf("%m"))) own_entries.push_back(entry);
+      end
       seen_generation = tm_macro_fault_pkg::table_generation;
     end
-    if (own_entry >= 0 && tm_macro_fault_pkg::table_address[own_entry] == address) begin
-      result = (result & ~tm_macro_fault_pkg::table_mask[own_entry]) | (tm_macro_fault_pkg::table_value[own_entry] & tm_macro_fault_pkg::table_mask[own_entry]);
+    foreach (own_entries[index]) begin
+      int entry;
+      entry = own_entries[index];
+      if (tm_macro_fault_pkg::table_address[entry] != address) continue;
+      if (!tm_macro_fault_pkg::table_flip[entry]) begin
+        result = (result & ~tm_macro_fault_pkg::table_mask[entry]) | (tm_macro_fault_pkg::table_value[entry] & tm_macro_fault_pkg::table_mask[entry]);
+      end else if (!tm_macro_fault_pkg::table_spent[entry]) begin
+        result = result ^ tm_macro_fault_pkg::table_mask[entry];
+        tm_macro_fault_pkg::table_spent[entry] = 1'b1;
+      end
     end
     return result;
   endfunction
