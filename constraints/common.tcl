@@ -80,20 +80,6 @@ proc partition_port_budgets {level clock period} {
     }
 }
 
-# Partition input transitions from the budget file, grouped by value.
-# A driving cell takes precedence over a transition, so the ports must
-# have none.
-proc partition_transitions {level} {
-    set groups {}
-    foreach port [data_ports input] {
-        dict lappend groups [budget_electrical $level input [get_full_name $port]] $port
-    }
-    dict for {transition ports} $groups {
-        set_input_transition -max $transition $ports
-        set_input_transition -min $::budget_transition_min $ports
-    }
-}
-
 # Partition output loads from the budget file, grouped by value.
 proc partition_loads {level} {
     set groups {}

@@ -95,15 +95,11 @@ set budget_top_test 0.40
 
 # Partition drive and load
 #
-# Each partition input is timed at the slowest transition that the top
-# may deliver to it, and each output at the load that the top may hang
-# on it. The timing views are written at these transitions and the flow
-# takes the loads. The views carry both as max_transition and
-# max_capacitance, which the top's repair then holds. Hold is timed at
-# the fastest transition, a strong driver beside the pin. Port patterns
-# are matched in order and the first match wins. The figures are derived
-# in the plan (Budgets).
-set budget_transition_min 8.0
+# Each partition input may see at most its transition from the top, and
+# each output at most its load. The flow takes the loads, and the timing
+# views carry both as max_transition and max_capacitance, which the top's
+# repair then holds. Port patterns are matched in order and the first
+# match wins. The figures are derived in the plan (Budgets).
 set budget_electrical {
     tm_qsched {
         input  bus_*     100.0
@@ -132,4 +128,30 @@ proc budget_electrical {level direction port} {
         }
     }
     error "budget: no $direction drive or load for $level port $port"
+}
+
+# Partition timing views
+#
+# A view's input checks are tables over the transition at the pin, from
+# a strong driver beside the pin to the largest input budget, so that the
+# top looks each check up at the slew that it delivers.
+set budget_view_transitions {8.0 20.0 40.0 60.0 100.0}
+
+# Rise transition at each partition's clk pin, early and late, by corner.
+# The top's tree must deliver it, and the views are written at it. The
+# figures are routing-15's, flat, at the top's last clock buffer before
+# each partition, the median of the five copies (plan, Budgets).
+set budget_clock_transition {
+    slow    {24.5 28.5}
+    typical {16.5 19.0}
+    fast    {12.5 14.5}
+}
+
+# Early and late transition (ps) at a partition's clk pin at CORNER
+proc budget_clock_transition {corner} {
+    global budget_clock_transition
+    if {![dict exists $budget_clock_transition $corner]} {
+        error "budget: no clock transition at corner $corner"
+    }
+    return [dict get $budget_clock_transition $corner]
 }

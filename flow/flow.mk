@@ -132,13 +132,14 @@ endef
 $(eval $(call flow_level,tm_qsched,qsched,qsched))
 $(eval $(call flow_level,tm_bufmgr,bufmgr,bufmgr,$(FLOW_REPO)/flow/hooks/fastroute_bufmgr.tcl))
 
-# Hand-off views of each routed partition. Each corner's timing model is
-# written in a session of its own, because with several corners loaded
-# the fast model takes the slow clock-to-output delays. The views carry
-# the budget's drive and load limits and the derates that the model
-# writer leaves out. The insertion
-# delays of the partition's registers go beside them for the top's clock
-# balance.
+# Hand-off views of each routed partition. Each corner's view is written
+# in a session of its own, because with several corners loaded the fast
+# model takes the slow clock-to-output delays. Within the session the
+# model is written once at each transition of the input check tables.
+# The views carry those tables, an early arc beside each output's, the
+# budget's drive and load limits and the derates that the model writer
+# leaves out. The insertion delays of the partition's registers go
+# beside them for the top's clock balance.
 FLOW_VIEWS = $(FLOW_BUILD)/handoff
 
 define flow_views

@@ -66,6 +66,12 @@ status=$?
 grep '^test_clock_groups:' build/ci/test_clock_groups.log
 record test_clock_groups $status
 
+step "view assembly on its failing cases"
+tclsh scripts/flow/test_view_limits.tcl > build/ci/test_view_limits.log 2>&1
+status=$?
+tail -1 build/ci/test_view_limits.log
+record test_view_limits $status
+
 step "flow: tm_bufmgr synthesis"
 make --no-print-directory bufmgr-synth FLOW_CORES=6 > build/ci/bufmgr_synth.log 2>&1
 status=$?
@@ -95,7 +101,7 @@ cat build/ci/function.log
 record function $status
 
 echo
-passed=$(( 11 - ${#failed[@]} ))
+passed=$(( 12 - ${#failed[@]} ))
 echo "ci_checks: finished in $(( $(date +%s) - started )) s"
 echo "ci_checks: $passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -93,7 +93,7 @@ switch $step {
     model {
         # Drop the clock ports' driving cells from the final SDC, since
         # write_timing_model would add that cell's delay to every arc, and
-        # a partition's data inputs', which take the budget's transitions.
+        # a partition's data inputs', which are timed at the check tables' transitions.
         set lines [split [read_text $::env(HANDOFF_SDC)] "\n"]
         set clocks [sdc_clock_ports $lines]
         if {![llength $clocks]} {
@@ -126,20 +126,48 @@ switch $step {
         read_design $odb
         read_sdc_clean $model_sdc
         read_parasitics
-
-        # Time a partition's inputs at its budget's transitions, as the
-        # flow's views are
-        if {$level ne "tm_slice"} {
-            set constraint_root $::env(REPO)
-            source $::env(REPO)/constraints/common.tcl
-            partition_transitions $level
-        }
+        source $::env(REPO)/flow/budgets.tcl
+        source $::env(REPO)/scripts/flow/view_derates.tcl
 
         # Clocks as built, with no source latency
         set_propagated_clock [all_clocks]
         set_clock_latency -source 0 [all_clocks]
         set corner [lindex $::env(CORNERS) 0]
-        write_timing_model -scene $corner $output
+        set stem [file rootname $::env(HANDOFF_MODEL_SDC)]
+
+        # A partition's model is written as the flow's views are: the clock
+        # pin at the budget's transition, one model at each transition of
+        # the check tables
+        set transitions {}
+        set models {}
+        if {$level ne "tm_slice"} {
+            set constraint_root $::env(REPO)
+            source $::env(REPO)/constraints/common.tcl
+            lassign [budget_clock_transition $corner] early late
+            set_input_transition -min $early [get_ports clk]
+            set_input_transition -max $late [get_ports clk]
+            set transitions $budget_view_transitions
+            foreach transition $transitions {
+                set model ${stem}_[format %g $transition]ps.lib
+                set_input_transition $transition [data_ports input]
+                write_timing_model -scene $corner $model
+                lappend models [format %g $transition]=$model
+                puts "views: model with the inputs at $transition ps ([expr {[clock seconds] - $started}] s)"
+            }
+        } else {
+            write_timing_model -scene $corner $output
+        }
+
+        # Add the derates and early arrivals that the model leaves out, and
+        # a partition's limits
+        set penalties ${stem}_derates.txt
+        view_derates $penalties $transitions
+        set arrivals ${stem}_arrivals.txt
+        view_output_arrivals $arrivals
+        if {[catch {exec tclsh $::env(REPO)/scripts/flow/view_limits.tcl $level $output $penalties $arrivals {*}$models} message]} {
+            fail "$output: $message"
+        }
+        puts "views: $message"
         done "Liberty at $corner"
 
         # Check the model's cell and pins against the block
@@ -168,15 +196,6 @@ switch $step {
         if {!$arcs} {
             fail "$output has no setup arc"
         }
-
-        # Add the derates that the model leaves out, and a partition's limits
-        source $::env(REPO)/scripts/flow/view_derates.tcl
-        set penalties [file rootname $::env(HANDOFF_MODEL_SDC)]_derates.txt
-        view_derates $penalties
-        if {[catch {exec tclsh $::env(REPO)/scripts/flow/view_limits.tcl $level $output $penalties} message]} {
-            fail "$output: $message"
-        }
-        puts "views: $message"
     }
 
     sdc {
