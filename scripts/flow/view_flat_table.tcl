@@ -246,6 +246,39 @@ foreach kind {setup hold} corner {SS FF} {
     puts $summary [string range $line [string length "view_flat: "] end]
     puts $line
 }
+# Agreement of setup and hold at both corners, by direction. A gap
+# above zero reads the pin better on the views than flat.
+puts $summary ""
+foreach corner {ss ff} {
+    foreach kind {setup hold} {
+        foreach direction {input output} {
+            set entries {}
+            foreach pin $pins {
+                if {[dict get $record $pin flat,ss direction] ne $direction} continue
+                set view [dict get $record $pin view,$corner $kind]
+                set flat [dict get $record $pin flat,$corner $kind]
+                if {"none" ni [list $view $flat]} {
+                    lappend entries [list [expr {$view - $flat}] $pin]
+                }
+            }
+            if {![llength $entries]} continue
+            set entries [lsort -real -index 0 $entries]
+            set count [llength $entries]
+            set middle [expr {$count / 2}]
+            set median [lindex $entries $middle 0]
+            if {$count % 2 == 0} {
+                set median [expr {($median + [lindex $entries $middle-1 0]) / 2.0}]
+            }
+            set within [llength [lmap entry $entries {expr {abs([lindex $entry 0]) <= 10.0 ? 1 : [continue]}}]]
+            lassign [lindex $entries 0] low low_pin
+            lassign [lindex $entries end] high high_pin
+            set line [format "view_flat: %s %s %ss: gap median %+.1f ps, from %+.1f at %s to %+.1f at %s, %d of %d within 10 ps" \
+                [string toupper $corner] $kind $direction $median $low $low_pin $high $high_pin $within $count]
+            puts $summary [string range $line [string length "view_flat: "] end]
+            puts $line
+        }
+    }
+}
 close $summary
 puts "view_flat: summary in $out/view_flat_summary.txt"
 exit [expr {$failures ? 1 : 0}]
