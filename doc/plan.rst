@@ -453,14 +453,46 @@ The grant reaches a scheduler's registers through its decode logic, so it is bud
 Drive and load
 ~~~~~~~~~~~~~~
 
-A partition's timing depends on the transition at its inputs and the load on its outputs, so both are part of its budget. On run routing-13, the top delivered 97.6 ps at the median partition input pin at SS, and 645 of the 852 pins saw 60 ps or more (up to 185.5 ps), because the top's repair held its nets only to 160 ps (200 ps with a 20% margin). Pins within 10 um of their driver saw 39.9 ps at the median. The partitions' inputs are therefore budgeted at 60 ps, which a top buffer within about 10 um of the pin meets with the repair's 20% margin. The configuration bus, BIST bus, scan inputs and reset are registered at the partition's edge and carry slack of 100 ps and more, so they take 100 ps. Hold is timed at 8 ps, the transition of a strong driver next to the pin. The top's nets on partition outputs carried 5.5 fF at the median and 18.3 fF at the 95th percentile (22.5 fF at most), so every output is budgeted at 20 fF.
+A partition's timing depends on the transition at its inputs and the load on its outputs, so both are part of its budget. On run routing-13, the top delivered 97.6 ps at the median partition input pin at SS, and 645 of the 852 pins saw 60 ps or more (up to 185.5 ps), because the top's repair held its nets only to 160 ps (200 ps with a 20% margin). Pins within 10 um of their driver saw 39.9 ps at the median. The partitions' inputs are therefore budgeted at 60 ps, which a top buffer within about 10 um of the pin meets with the repair's 20% margin. The configuration bus, BIST bus, scan inputs and reset are registered at the partition's edge and carry slack of 100 ps and more, so they take 100 ps. The top's nets on partition outputs carried 5.5 fF at the median and 18.3 fF at the 95th percentile (22.5 fF at most), so every output is budgeted at 20 fF.
 
-The partitions' flow constraints take the loads, and their timing views are written at the transitions. Each view pin carries its transition as max_transition and its load as max_capacitance, so the top's repair holds every partition pin to its budget. The flow keeps sign-off's BUFx4 driver on every input, because sign-off of a partition alone times its inputs behind that driver (and 6 fF on its outputs), and the driver's delay adds to every input path. A flow that timed its inputs at the bare transition instead repaired too little: in run routing-14 the scheduler's routed ECO, timing as sign-off does, read -13.0 ps where the flow's own timing read none.
+The partitions' flow constraints take the loads. Their timing views time each input at the transition that the top delivers to it (Timing views below), and each view pin carries its budget's transition as max_transition and its load as max_capacitance, so the top's repair holds every partition pin to its budget. The flow keeps sign-off's BUFx4 driver on every input, because sign-off of a partition alone times its inputs behind that driver (and 6 fF on its outputs), and the driver's delay adds to every input path. A flow that timed its inputs at the bare transition instead repaired too little: in run routing-14 the scheduler's routed ECO, timing as sign-off does, read -13.0 ps where the flow's own timing read none.
+
+The top's clock tree must deliver each partition's ``clk`` pin the rise transition below, and the views are written at it (``budget_clock_transition`` in flow/budgets.tcl). The figures are those of run routing-15, timed flat: the transition at the output of the top's last clock buffer before each partition, early and late, the median of the five copies rounded to 0.5 ps. The five copies lie within 1 ps of each other at every corner.
+
+.. list-table:: Transition at a partition's ``clk`` pin (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Early
+     - Late
+     - Routing-15, early and late, five copies
+   * - SS
+     - 24.5
+     - 28.5
+     - 23.9 to 24.6, 27.8 to 28.8
+   * - TT
+     - 16.5
+     - 19.0
+     - 16.4 to 16.9, 18.9 to 19.4
+   * - FF
+     - 12.5
+     - 14.5
+     - 12.4 to 13.0, 14.3 to 14.8
+
+The figure is a delivery, not a limit: a view written at a sharper edge than the tree delivers reads the partition's outputs better than they are. Views written with an ideal clock pin read routing-15's outputs a median 8.9 ps better than flat timing at SS, and with 26 ps 0.9 ps, so a tree that delivers 5 ps more than its budget moves the views by about 1.5 ps. No check holds the top's tree to these figures yet; the view against flat report of each build shows what they cost.
 
 Timing views
 ~~~~~~~~~~~~
 
 The views are written by OpenSTA's write_timing_model, which takes no timing derate into account, while flat timing derates the partition's data paths late and its clock tree early. The views therefore read every input pin better than flat timing: on run routing-13, 1,378 of the 1,390 timed partition pins, by a median of 33.5 ps at the inputs and up to 55.9 ps (``u_qsched0/grant_valid`` +45.5 ps on the views against +1.6 ps flat). The view writer measures, for each input, the setup and hold slack of its paths with the derates and without them, each launched by an ideal clock edge, and adds the difference to the pin's setup and hold values. On tm_qsched at SS that adds 40.2 ps to ``grant_valid``'s setup and 19.4 ps at the median input. Output arcs need no such step, because the top derates a view's arcs like any cell's.
+
+Three further terms were found on run routing-15 (records Views 2 and Views 3), and the views now carry each of them:
+
+- The model writer times every input at one transition, while the top delivers 16 to 86 ps. Each input's setup and hold checks are therefore tables over the constrained pin's transition, at 8, 20, 40, 60 and 100 ps (``budget_view_transitions``), from a strong driver beside the pin to the largest budget. The model is written once at each point in the same session, and the derate penalty is measured at each point.
+- The writer took the ``clk`` pin as an ideal edge. It now takes the transition that the top's tree delivers (Drive and load).
+- The writer gives each output one arc from the clock, with the latest arrival, and the top took that arc for hold as well. Early paths inside a partition are up to 32 ps shorter than late ones at SS (the buffer manager's ``free_count[7]``), mostly through the smaller pin capacitance that the libraries give the early side (``rise_capacitance_range``). The writer's session therefore measures each output's earliest and latest arrival from the clock, and the view carries a second arc beside the first, with the same tables moved earlier by the difference. The top takes the later arc for setup and the earlier for hold. The second arc is marked ``sdf_cond : "early"`` because OpenSTA keeps only one of two timing groups with the same pins and type.
+
+On routing-15 the views so written agree with flat timing within 10 ps at every partition pin, for setup and hold at SS and FF, except the scheduler's ``bist_fail`` output on two copies, whose setup they read 10.1 and 14.3 ps better (record Views 3), and the ``link_read_*`` inputs, whose setup they read up to 243 ps worse because the flow's SDC leaves ``test_mode`` and ``scan_en`` free.
 
 .. list-table:: Limits
    :header-rows: 1
@@ -499,7 +531,7 @@ Every mode is timed for setup at SS (0.63 V, 100 C) and for hold at SS and FF (0
 
 The flow reads each level's SDC in a mode of its own, ``flow``. It is func with ``test_mode`` and ``scan_en`` timed as static inputs that arrive with the clock rather than held by case analysis, so that their nets are buffered, the observation flip-flops are clocked, and the scan paths of every mode get hold repair. Sign-off reads the same SDC in each of the four modes.
 
-Setup repair aims past the target by a margin. The partitions repair with 10 ps, which covers the difference seen between the flow's last timing and sign-off's. The top repairs with 25 ps. The top times its paths into and out of the partitions on their timing views, and a view has one setup and one hold value for each input pin, taken at the slew that the partition's own input drive gives the pin (15.5 ps at the scheduler's ``grant_valid``), with the partition's clock tree counted without the early derate. In the slice the top's long nets bring those pins slews of up to 185 ps at SS, and the partition's first cell is then slower than its view says. In run routing-13 the views gave the pin ``u_qsched0/grant_valid`` +45.5 ps, where flat timing gave the grant path through it +1.6 ps, a gap larger than any margin. Flat timing of both levels together (``scripts/flow/flat_timing.sh``) is therefore the check of every path that crosses a partition's edge, and record Routing 13 gives the measurement and the limit on pin slew that was tried.
+Setup repair aims past the target by a margin. The partitions repair with 10 ps, which covers the difference seen between the flow's last timing and sign-off's. The top repairs with 25 ps. The top times its paths into and out of the partitions on their timing views (Budgets, Timing views). In run routing-13, before the views carried the derates and the pins' transitions, they gave the pin ``u_qsched0/grant_valid`` +45.5 ps, where flat timing gave the grant path through it +1.6 ps, a gap larger than any margin. Flat timing of both levels together (``scripts/flow/flat_timing.sh``) therefore remains the check of every path that crosses a partition's edge, and record Routing 13 gives the measurement and the limit on pin slew that was tried.
 
 RTL freeze
 ----------

@@ -10,7 +10,7 @@ The picture is the routed slice of run routing-13, drawn by `make pictures` with
 
 - **Signed off in run routing-13**, `make signoff` from a clean clone of commit 8a4a0bc: SIGNOFF PASS at tm_qsched, tm_bufmgr and tm_slice, and every own check passes (flat timing, drop budget, clock report, tree shifts, floorplan, scan and target checks, scan and four-state simulations, BIST on the routed netlists). signoff/pending is empty. The table below comes from that run, and runs/routing-13.rst records it.
 - **Release 1.0** is commit fe1c333 (run routing-6), which went out with the slice not signed off. Release 1.1 is not yet built.
-- **Open**: the commits after 8a4a0bc change the flow and have not been through a complete run. They give the partitions budgets for input transition and output load, write the partitions' views with the derates that the model writer leaves out and with the budget as pin limits, give the top 35% on `grant_*`, hold the port selector at the middle of the band, mend the top's clock balance and other lookups that missed bus-bracket names, and report view against flat slack at every partition pin (runs/views-1.rst, judged at global routing). In routing-13 the grant path into `u_qsched0` passed flat timing by only 1.6 ps, because the views read it 43.9 ps better than it is, and the top's clock balance measured 5 of the 22 registers of one north group. Run routing-14 of these changes was stopped at the partitions' ECO (runs/routing-14.rst). In run routing-15 both partitions pass sign-off, and the top fails it: setup by 16.8 ps on `alloc_ready` into the buffer manager, whose budget asked for more than the period together with the slice's port budget, and the new 20 fF load limit on 9 partition outputs after routing. The budget and the top's capacitance margin are corrected and need a new full run (runs/routing-15.rst).
+- **Open**: the commits after 8a4a0bc change the flow and have not been through a complete run. They give the partitions budgets for input transition and output load, write the partitions' views with the derates that the model writer leaves out and with the budget as pin limits, give the top 35% on `grant_*`, hold the port selector at the middle of the band, mend the top's clock balance and other lookups that missed bus-bracket names, and report view against flat slack at every partition pin (runs/views-1.rst, judged at global routing). In routing-13 the grant path into `u_qsched0` passed flat timing by only 1.6 ps, because the views read it 43.9 ps better than it is, and the top's clock balance measured 5 of the 22 registers of one north group. Run routing-14 of these changes was stopped at the partitions' ECO (runs/routing-14.rst). In run routing-15 both partitions pass sign-off, and the top fails it: setup by 16.8 ps on `alloc_ready` into the buffer manager, whose budget asked for more than the period together with the slice's port budget, and the new 20 fF load limit on 9 partition outputs after routing. The budget and the top's capacitance margin are corrected and need a new full run (runs/routing-15.rst). The views now time each input at the transition that the top delivers, clock each partition at the transition of the top's tree, and give each output an early arc for hold; rewritten from routing-15's partitions, they agree with flat timing within 10 ps at every partition pin for setup and hold at SS and FF, except the schedulers' `bist_fail` setup (up to 14.3 ps better) and the `link_read_*` setup (runs/views-3.rst).
 - The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze).
 
 | Target | Limit | Measured | Run |
