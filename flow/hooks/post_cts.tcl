@@ -57,5 +57,15 @@ if {$::env(DESIGN_NAME) eq "tm_slice"} {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
-repair_timing_helper
+
+# Let the top's hold repair add more buffers than the repair's default
+# cap of 20% of the instances. Each of the top's 2,000 or so hold
+# endpoints on port and partition paths needs a buffer or two:
+# routing-15 took 2,860, and routing-16 stopped at the cap (3,032) with
+# 2,101 endpoints to repair.
+if {$::env(DESIGN_NAME) eq "tm_slice"} {
+    repair_timing_helper -max_buffer_percent 40
+} else {
+    repair_timing_helper
+}
 detailed_placement
