@@ -555,5 +555,32 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 0
      - 0
      - 1,751.1 cells, partitions
+   * - routing-16
+     - tm_qsched
+     - GDS, sign-off
+     - 10.0
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 4,510.7 cells
+   * - routing-16
+     - tm_bufmgr
+     - GDS, sign-off
+     - 19.5
+     - 0
+     - 13.0
+     - 0
+     - 0
+     - 3,866.7 cells
+   * - routing-16
+     - tm_slice
+     - clock tree, stopped (buffer cap)
+     - -35.0
+     - -50.6
+     - -17.0
+     - 
+     - 
+     - 
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.
