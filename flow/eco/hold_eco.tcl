@@ -15,6 +15,7 @@ set slew_margin [eco_setting HOLD_ECO_SLEW_MARGIN 5]
 set setup_margin [eco_setting SETUP_SLACK_MARGIN 10]
 set hold_buffer [eco_setting HOLD_ECO_BUFFER BUFx2_ASAP7_75t_R]
 set slew_buffer [eco_setting HOLD_ECO_SLEW_BUFFER BUFx6f_ASAP7_75t_SL]
+set load_margin [eco_setting HOLD_ECO_LOAD_MARGIN 10]
 # The top's reset input needed 79 ps at FF in routing-5, seven buffers
 set max_chain 10
 set slew_group 20
@@ -112,7 +113,41 @@ proc eco_parasitics {spef} {
     puts "hold_eco: [file tail $spef] annotates every loaded net"
 }
 
-# Worst setup, hold at each corner, and slew against the library limit
+# Partition output pins loaded past MARGIN percent under their budget,
+# the max_capacitance of the partition's view, each as pin, net, load
+# and budget in fF
+source $::env(REPO)/flow/budgets.tcl
+proc eco_load_pins {margin} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set port [[$iterm getMTerm] getName]
+            set pin [sta::find_pin "[$inst getName]/$port"]
+            if {$pin eq "NULL"} {
+                error "hold_eco: the timer has no pin [$inst getName]/$port"
+            }
+            set budget [budget_electrical [$master getName] output $port]
+            set net [get_full_name [get_nets -of_objects $pin]]
+            sta::redirect_string_begin
+            report_net -digits 3 $net
+            set text [sta::redirect_string_end]
+            if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+                error "hold_eco: no total capacitance in the report of net $net"
+            }
+            set load [expr {$high eq "" ? $low : $high}]
+            if {$load > $budget * (100.0 - $margin) / 100.0} {
+                lappend found [list [get_full_name $pin] $net $load $budget]
+            }
+        }
+    }
+    return $found
+}
+
+# Worst setup, hold at each corner, slew against the library limit and
+# partition outputs over their load budget
 proc eco_figures {} {
     set figures [dict create setup [sta::worst_slack -max]]
     # Hold at an output port is left to the level above, whose timing
@@ -134,6 +169,7 @@ proc eco_figures {} {
     dict set figures slew_slack [sta::max_slew_check_slack]
     dict set figures slew_limit [sta::max_slew_check_limit]
     dict set figures slew_count [sta::max_slew_violation_count]
+    dict set figures load_count [llength [eco_load_pins 0]]
     return $figures
 }
 
@@ -145,6 +181,7 @@ proc eco_print {when figures} {
     append line [format ", worst slew %.1f ps against %.1f ps, %d pins over" \
         [expr {[dict get $figures slew_limit] - [dict get $figures slew_slack]}] \
         [dict get $figures slew_limit] [dict get $figures slew_count]]
+    append line [format ", %d partition outputs over their load" [dict get $figures load_count]]
     puts $line
 }
 
@@ -579,6 +616,7 @@ set slew_target [expr {[dict get $before slew_limit] * (100.0 - $slew_margin) / 
 # few more, so a load takes one only with this much setup slack
 set setup_guard [expr {$setup_margin + 40.0}]
 set slew_pins [eco_slew_pins $slew_target]
+set load_pins [eco_load_pins $load_margin]
 
 set hold_pins {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -590,12 +628,12 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
     }
     lappend hold_pins $pin
 }
-puts [format "hold_eco: %d endpoints under %s ps of hold slack, %d pins over %.1f ps of slew" \
-    [llength $hold_pins] $hold_margin [llength $slew_pins] $slew_target]
+puts [format "hold_eco: %d endpoints under %s ps of hold slack, %d pins over %.1f ps of slew, %d partition outputs within %s%% of their load" \
+    [llength $hold_pins] $hold_margin [llength $slew_pins] $slew_target [llength $load_pins] $load_margin]
 # With nothing to repair, paths under the setup margin still get their
 # SLVT swaps. In routing-7 the buffer manager met setup by 8.7 ps here
 # without sign-off's clock port driver and missed it by 2.1 ps at sign-off.
-if {![llength $hold_pins] && ![llength $slew_pins] && ![llength $trim]} {
+if {![llength $hold_pins] && ![llength $slew_pins] && ![llength $load_pins] && ![llength $trim]} {
     if {[dict get $before setup] >= $swap_margin} {
         puts "hold_eco: nothing to repair, 5_route.odb left as it is"
         exit
@@ -695,6 +733,26 @@ dict for {net_name pins} $slew_nets {
         puts "hold_eco: $net_name, [llength $pins] loads moved behind hold_eco_slew_$inserted"
         incr inserted
     }
+}
+
+# Take the top's wire off each loaded partition output by a buffer beside
+# the pin, since the driver inside was sized for the budgeted load.
+# Routing of the top of run routing-16's partitions added 0.3 fF past
+# the 20 fF budget on a 70 um net.
+foreach entry $load_pins {
+    lassign $entry pin net_name load budget
+    if {[get_property [get_pins $pin] slack_max] < $setup_guard} {
+        puts [format "hold_eco: %s loaded %.2f fF against %.1f fF, left with %.1f ps setup slack" $pin $load $budget \
+            [get_property [get_pins $pin] slack_max]]
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [eco_location [list $iterm]] \
+        -buffer_name hold_eco_load_$inserted -net_name hold_eco_load_net_$inserted
+    puts [format "hold_eco: %s loaded %.2f fF against %.1f fF, %d loads moved behind hold_eco_load_%d" $pin $load \
+        $budget [llength $loads] $inserted]
+    incr inserted
 }
 
 # Delay each hold endpoint by a chain of buffers in front of it, one at
@@ -837,6 +895,9 @@ if {[dict get $after setup] < 0 && [dict get $after setup] < [dict get $before s
 # before refuse the repair
 if {[dict get $after slew_count] > [dict get $before slew_count]} {
     lappend failed slew
+}
+if {[dict get $after load_count] > [dict get $before load_count]} {
+    lappend failed load
 }
 if {[llength $failed]} {
     error "hold_eco: [join $failed {, }] still failing, 5_route.odb left as it was"
