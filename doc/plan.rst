@@ -455,7 +455,7 @@ Drive and load
 
 A partition's timing depends on the transition at its inputs and the load on its outputs, so both are part of its budget. On run routing-13, the top delivered 97.6 ps at the median partition input pin at SS, and 645 of the 852 pins saw 60 ps or more (up to 185.5 ps), because the top's repair held its nets only to 160 ps (200 ps with a 20% margin). Pins within 10 um of their driver saw 39.9 ps at the median. The partitions' inputs are therefore budgeted at 60 ps, which a top buffer within about 10 um of the pin meets with the repair's 20% margin. The configuration bus, BIST bus, scan inputs and reset are registered at the partition's edge and carry slack of 100 ps and more, so they take 100 ps. The top's nets on partition outputs carried 5.5 fF at the median and 18.3 fF at the 95th percentile (22.5 fF at most), so every output is budgeted at 20 fF.
 
-The partitions' flow constraints take the loads. Their timing views time each input at the transition that the top delivers to it (Timing views below), and each view pin carries its budget's transition as max_transition and its load as max_capacitance, so the top's repair holds every partition pin to its budget. The flow keeps sign-off's BUFx4 driver on every input, because sign-off of a partition alone times its inputs behind that driver (and 6 fF on its outputs), and the driver's delay adds to every input path. A flow that timed its inputs at the bare transition instead repaired too little: in run routing-14 the scheduler's routed ECO, timing as sign-off does, read -13.0 ps where the flow's own timing read none.
+The partitions' flow constraints take the loads. Their timing views time each input at the transition that the top delivers to it (Timing views below), and each view pin carries its budget's transition as max_transition and its load as max_capacitance, so the top's repair holds every partition pin to its budget. The flow keeps sign-off's BUFx4 driver on every input, because sign-off of a partition alone times its inputs behind that driver (and 6 fF on its outputs), and the driver's delay adds to every input path. A flow that timed its inputs at the bare transition instead repaired too little: in run routing-14 the scheduler's routed ECO, timing as sign-off does, read -13.0 ps where the flow's own timing read none. The top's repair holds partition outputs to their load with a 25% margin, and routing still adds wire past it: the top built on run routing-16's partitions routed ``u_qsched0/link_write_pointer[5]`` to 20.28 fF. The hold ECO on the routed top therefore puts a buffer beside every partition output loaded within 10% of its budget, which takes the top's wire off the pin (15 outputs on that top).
 
 The top's clock tree must deliver each partition's ``clk`` pin the rise transition below, and the views are written at it (``budget_clock_transition`` in flow/budgets.tcl). The figures are those of run routing-15, timed flat: the transition at the output of the top's last clock buffer before each partition, early and late, the median of the five copies rounded to 0.5 ps. The five copies lie within 1 ps of each other at every corner.
 

@@ -31,3 +31,87 @@ The top's tree stage stopped in the repair after the tree:
 The repair may add buffers up to 20% of the design's instances unless told otherwise, and the top's hold repair needs about that many. Most of its 2,101 endpoints are the configuration decoder's registers, loaded straight from the ``cfg_in_*`` ports. Their leaf buffer (``clkbuf_leaf_43_core_clk_regs``, at x = 278 um on the south edge) hangs 48 um from its branch buffer on a 59.8 fF net, so at SS the decoder's registers are clocked 636.9 ps after the root against 523.5 ps for the register that the port budget counts from. With the flow's hold margin of 45 ps each port path then needs 60 to 85 ps of delay. Routing-15's top needed 2,860 buffers for the same repair and stayed under the cap. The setup repair before it ended at -35.0 ps on ``alloc_ready`` into the buffer manager (flow timing at placement parasitics, against -64.9 ps in routing-15).
 
 The top's repair after the tree may now add buffers up to 40% of the instances (``flow/hooks/post_cts.tcl``). The run stopped there, so the top, its sign-off and the project's own checks have no result from this run, and release 1.1 is not built.
+
+The top on routing-16's partitions
+----------------------------------
+
+To learn whether the top closes before another full run, the top was built outside ``make signoff`` from commit c20997d's flow on routing-16's routed partitions, with their views written again by the scripts of record Views 3 (tables over the input transition, the clock pin at the tree's transition, early output arcs). Synthesis to global routing ran at four threads and the rest at seven, so its figures stand for the flow but would not repeat exactly in a full run.
+
+The tree stage's repair finished (2,101 hold endpoints at the start, as in routing-16), and global routing read setup -6.9 ps on ``u_qsched2/test_mode``, which only the flow's mode times, and +6.5 ps on the worst functional path, with hold +44.2 ps and no overflow. Detailed routing ended with no violation in 947 s, and the routed ECO read setup +14.1 ps, hold +70.0 ps at SS and +26.5 ps at FF.
+
+Sign-off of that top failed on one pin:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tm_slice (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+   capacitance/func/SS: 1 pins over; worst u_qsched0/link_write_pointer[5] 20.28 fF (at most 20)
+
+Its setup was +14.1 ps, hold +26.7 ps, port skew 22.4 ps and clock slew 29.4 ps, and the drop 0.92%. The record check failed only because this session ran without ``--record``, so its figures were compared with routing-13's. The pin's net runs 70 um from ``u_qsched0`` to a single gate and carries 19.6 fF of wire. The hold ECO now puts a buffer beside each partition output loaded within 10% of its budget (``flow/eco/hold_eco.tcl``), and on this top it moved the loads of 15 such outputs and left none over, with setup unchanged.
+
+Views against flat timing on this top (``scripts/flow/view_flat.sh``), before the load repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Median view minus flat
+     - Range
+     - Pins within 10 ps
+   * - SS setup, inputs
+     - +2.0 ps
+     - -234.7 to +3.3 ps
+     - 717 of 729
+   * - SS setup, outputs
+     - +0.1 ps
+     - -1.7 to +11.8 ps
+     - 660 of 661
+   * - SS hold, inputs
+     - +0.3 ps
+     - -0.8 to +4.2 ps
+     - 729 of 729
+   * - SS hold, outputs
+     - +1.9 ps
+     - -12.1 to +3.7 ps
+     - 660 of 661
+   * - FF setup, inputs
+     - +1.0 ps
+     - -90.2 to +2.2 ps
+     - 717 of 729
+   * - FF hold, outputs
+     - +0.8 ps
+     - -11.0 to +1.7 ps
+     - 660 of 661
+
+The pins outside 10 ps are the twelve ``link_read_*`` inputs, which the views read worse (Views 2), and ``u_qsched1/bist_fail``, which they read 11.8 ps better at SS setup and 12.1 ps worse at SS hold (Views 3). Flat slack of the worst pin of each copy at SS, with its group's grant and candidate pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Worst pin, flat
+     - ``grant_*``
+     - ``cand_*``
+   * - ``u_qsched0``
+     - +34.9 ps, ``head_pointer[6]``
+     - +44.9 ps
+     - +58.3 ps
+   * - ``u_qsched1``
+     - +79.5 ps, ``scan_out[10]``
+     - +107.7 ps
+     - +105.4 ps
+   * - ``u_qsched2``
+     - +72.3 ps, ``grant_queue[4]``
+     - +72.3 ps
+     - +109.9 ps
+   * - ``u_qsched3``
+     - +14.4 ps, ``bus_read_data[12]``
+     - +43.2 ps
+     - +38.1 ps
+   * - ``u_bufmgr``
+     - +61.0 ps, ``alloc_ready``
+     -
+     -
+
+The outer copies' grant paths now come out within 1.7 ps of each other, and their candidate paths within 20.2 ps. The worst partition pin of the slice is the configuration bus's read data from ``u_qsched3`` (+14.4 ps flat), an output that leaves the top 75% of the period.
+
+The top carries 5,326 hold buffers (routing-15's 5,490) beside its 7,343 cells from synthesis, from repair to its hold margin of 45 ps. Which paths they sit on was not broken down.

@@ -8,10 +8,10 @@ The picture is the routed slice of run routing-13, drawn by `make pictures` with
 
 ## Status
 
-- **Signed off in run routing-13**, `make signoff` from a clean clone of commit 8a4a0bc: SIGNOFF PASS at tm_qsched, tm_bufmgr and tm_slice, and every own check passes (flat timing, drop budget, clock report, tree shifts, floorplan, scan and target checks, scan and four-state simulations, BIST on the routed netlists). signoff/pending is empty. The table below comes from that run, and runs/routing-13.rst records it.
-- **Release 1.0** is commit fe1c333 (run routing-6), which went out with the slice not signed off. Release 1.1 is not yet built.
-- **Open**: the commits after 8a4a0bc change the flow and have not been through a complete run. They give the partitions budgets for input transition and output load, write the partitions' views with the derates that the model writer leaves out and with the budget as pin limits, give the top 35% on `grant_*`, hold the port selector at the middle of the band, mend the top's clock balance and other lookups that missed bus-bracket names, and report view against flat slack at every partition pin (runs/views-1.rst, judged at global routing). In routing-13 the grant path into `u_qsched0` passed flat timing by only 1.6 ps, because the views read it 43.9 ps better than it is, and the top's clock balance measured 5 of the 22 registers of one north group. Run routing-14 of these changes was stopped at the partitions' ECO (runs/routing-14.rst). In run routing-15 both partitions pass sign-off, and the top fails it: setup by 16.8 ps on `alloc_ready` into the buffer manager, whose budget asked for more than the period together with the slice's port budget, and the new 20 fF load limit on 9 partition outputs after routing. The budget and the top's capacitance margin are corrected and need a new full run (runs/routing-15.rst). The views now time each input at the transition that the top delivers, clock each partition at the transition of the top's tree, and give each output an early arc for hold; rewritten from routing-15's partitions, they agree with flat timing within 10 ps at every partition pin for setup and hold at SS and FF, except the schedulers' `bist_fail` setup (up to 14.3 ps better) and the `link_read_*` setup (runs/views-3.rst).
-- The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze).
+- **Signed off in run routing-13**, `make signoff` from a clean clone of commit 8a4a0bc: SIGNOFF PASS at tm_qsched, tm_bufmgr and tm_slice, and every own check passes. signoff/pending is empty. The table below comes from that run (runs/routing-13.rst).
+- **Release 1.0** is commit fe1c333 (run routing-6), which went out with the slice not signed off. **Release 1.1 is not built yet.**
+- **Open**: the flow after 8a4a0bc has not been through a complete run. It budgets each partition's input transition and output load, writes the partitions' views with the derates that the model writer leaves out, with input checks as tables over the delivered transition and with early output arcs, gives the top 35% on `grant_*` and the buffer manager 48% inside on `alloc_*`, holds the port selector at the middle of the band, and mends the top's clock balance and other lookups that missed bus-bracket names. Rewritten from routing-15's partitions, the views agree with flat timing within 10 ps at every partition pin for setup and hold at SS and FF, except the schedulers' `bist_fail` setup and the `link_read_*` setup (runs/views-1.rst to views-3.rst). Run routing-15 failed the top's sign-off on `alloc_ready` and output loads, and routing-16 stopped in the top's tree stage at the repair's buffer cap; both are fixed, and a top built on routing-16's partitions with the new views is recorded in runs/routing-16.rst.
+- The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). The bench gained tests after routing-13 that catch three more of the buffer manager's mutants (runs/mutants-1.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The picture is the routed slice of run routing-13, drawn by `make pictures` with
 | Grant to next head back from link memory | 6 cycles | 4 (by the pipeline, edges 1 to 5) | doc/plan.rst, bench single_queue |
 | March C- on all 32 macros | 20,000 cycles | 1,293, on the RTL bench and on the routed netlists with SDF delays at SS, pass and fault runs | signoff bench, scripts/bist/bist_sim.sh, routing-13 |
 | RTL line and branch coverage | 90% | tm_qsched 99.4% and 99.6%; tm_bufmgr 97.9% and 98.5%; tm_slice 99.2% and 98.9% | signoff coverage, routing-13 |
-| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 90% and 95%; tm_slice 100% and 100% | signoff mutants, routing-13 |
+| Mutants caught, general and control | 85% and 70% | tm_qsched 93.3% and 100%; tm_bufmgr 100% and 95%; tm_slice 100% and 100% | signoff mutants, record mutants-1 (bench of commit b1ebca0) |
 | No control output unknown after reset (four-state) | none | none; 2,144 flop bits unknown at reset release, all read-data and observation flops | scripts/xsim/xsim.sh, routing-13 |
 | Setup at SS, all modes, extracted parasitics | 0 | tm_qsched +10.0 ps; tm_bufmgr +10.1 ps; tm_slice +20.6 ps | signoff slack, routing-13 |
 | Hold at SS and FF, all modes | 0 | tm_qsched +10.5 ps; tm_bufmgr +14.6 ps; tm_slice +28.5 ps | signoff slack, routing-13 |
@@ -44,7 +44,7 @@ The picture is the routed slice of run routing-13, drawn by `make pictures` with
 | Cells, tm_slice own logic (ceiling) | 22,000 | 6,253 | signoff size, routing-13 |
 | Outline near 2:1, at most 80,000 um2 | 1.9 to 2.1 | 400.0 x 196.0 um, 78,408 um2, 2.04:1 | check_floorplan and signoff goals, routing-13 |
 
-Every figure comes from run routing-13, built from commit 8a4a0bc. The hand-off of that run (34 views, pin order matching doc/integration.rst) is described in doc/integration.rst, and runs/ has the table of runs and a record of each run that decided something.
+Every figure comes from run routing-13, built from commit 8a4a0bc, except the mutant row, which comes from the bench of commit b1ebca0 (runs/mutants-1.rst). The hand-off of that run (34 views, pin order matching doc/integration.rst) is described in doc/integration.rst, and runs/ has the table of runs and a record of each run that decided something.
 
 ## Using it
 
