@@ -46,7 +46,13 @@ Sign-off of that top failed on one pin:
    SIGNOFF FAIL tm_slice (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
    capacitance/func/SS: 1 pins over; worst u_qsched0/link_write_pointer[5] 20.28 fF (at most 20)
 
-Its setup was +14.1 ps, hold +26.7 ps, port skew 22.4 ps and clock slew 29.4 ps, and the drop 0.92%. The record check failed only because this session ran without ``--record``, so its figures were compared with routing-13's. The pin's net runs 70 um from ``u_qsched0`` to a single gate and carries 19.6 fF of wire. The hold ECO now puts a buffer beside each partition output loaded within 10% of its budget (``flow/eco/hold_eco.tcl``), and on this top it moved the loads of 15 such outputs and left none over, with setup unchanged.
+Its setup was +14.1 ps, hold +26.7 ps, port skew 22.4 ps and clock slew 29.4 ps, and the drop 0.92%. The record check failed only because this session ran without ``--record``, so its figures were compared with routing-13's. The pin's net runs 70 um from ``u_qsched0`` to a single gate and carries 19.6 fF of wire. The hold ECO now puts a buffer beside each partition output loaded within 10% of its budget (``flow/eco/hold_eco.tcl``), and on this top it moved the loads of 15 such outputs and left none over, with setup unchanged. The top's finish stage and sign-off were then run again on the repaired database, this time with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+It reads setup +14.1 ps, hold +26.7 ps, port skew 22.5 ps, clock slew 29.4 ps at TT, drop 0.92%, 1,757.1 um2 of the top's cells and 107.11 mW. Lock reads not applicable because the trial's folder has no locked limits beside it. This is a trial on one run's partitions and not a clean run, so it signs nothing off, and its figures are not in the README's table.
 
 Views against flat timing on this top (``scripts/flow/view_flat.sh``), before the load repair:
 

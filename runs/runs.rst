@@ -582,5 +582,14 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 
      - 
      - 
+   * - routing-16
+     - tm_slice, trial on the run's partitions with the new views
+     - GDS, sign-off
+     - 14.1
+     - 0
+     - 26.7
+     - 0
+     - 0
+     - 1,757.1 cells, partitions
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.
