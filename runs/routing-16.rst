@@ -52,7 +52,13 @@ Its setup was +14.1 ps, hold +26.7 ps, port skew 22.4 ps and clock slew 29.4 ps,
 
    SIGNOFF PASS tm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-It reads setup +14.1 ps, hold +26.7 ps, port skew 22.5 ps, clock slew 29.4 ps at TT, drop 0.92%, 1,757.1 um2 of the top's cells and 107.11 mW. Lock reads not applicable because the trial's folder has no locked limits beside it. This is a trial on one run's partitions and not a clean run, so it signs nothing off, and its figures are not in the README's table.
+It reads setup +14.1 ps, hold +26.7 ps, port skew 22.5 ps, clock slew 29.4 ps at TT, drop 0.92%, 1,757.1 um2 of the top's cells and 107.11 mW. Lock reads not applicable because the trial's folder has no locked limits beside it. This is a trial on one run's partitions and not a clean run, so it signs nothing off, and its figures are not in the README's table. Flat timing of both levels on the sign-off extractions (``scripts/flow/flat_timing.sh``) passes in all four modes:
+
+.. code-block:: text
+
+   flat_timing: PASS routed, modes func shift capture mbist, worst setup 10.2 ps (func ss), worst hold 10.3 ps (func ff)
+
+The worst flat paths are inside the partitions, at the margin they keep (tm_qsched +10.0 ps alone). Of the paths across a partition's edge, the candidate path reads +38.1 ps at worst (``u_qsched3``) and the head path +35.0 ps (``u_qsched0``), against +12.0 ps and +1.6 ps on the grant path in routing-13. The scan and four-state simulations, clock report, tree shifts, target check, hand-off and BIST on this top's netlist were not run.
 
 Views against flat timing on this top (``scripts/flow/view_flat.sh``), before the load repair:
 
