@@ -58,7 +58,7 @@ It reads setup +14.1 ps, hold +26.7 ps, port skew 22.5 ps, clock slew 29.4 ps at
 
    flat_timing: PASS routed, modes func shift capture mbist, worst setup 10.2 ps (func ss), worst hold 10.3 ps (func ff)
 
-The worst flat paths are inside the partitions, at the margin they keep (tm_qsched +10.0 ps alone). Of the paths across a partition's edge, the candidate path reads +38.1 ps at worst (``u_qsched3``) and the head path +35.0 ps (``u_qsched0``), against +12.0 ps and +1.6 ps on the grant path in routing-13. The scan and four-state simulations, clock report, tree shifts, target check, hand-off and BIST on this top's netlist were not run.
+The worst flat paths are inside the partitions, at the margin they keep (tm_qsched +10.0 ps alone). Of the paths across a partition's edge, the candidate path reads +38.1 ps at worst (``u_qsched3``) and the head path +35.0 ps (``u_qsched0``), where routing-13 read +1.6 ps on the grant path and +12.0 ps on the candidate path. The scan and four-state simulations, clock report, tree shifts, target check, hand-off and BIST on this top's netlist were not run.
 
 Views against flat timing on this top (``scripts/flow/view_flat.sh``), before the load repair:
 
