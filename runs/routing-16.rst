@@ -58,7 +58,16 @@ It reads setup +14.1 ps, hold +26.7 ps, port skew 22.5 ps, clock slew 29.4 ps at
 
    flat_timing: PASS routed, modes func shift capture mbist, worst setup 10.2 ps (func ss), worst hold 10.3 ps (func ff)
 
-The worst flat paths are inside the partitions, at the margin they keep (tm_qsched +10.0 ps alone). Of the paths across a partition's edge, the candidate path reads +38.1 ps at worst (``u_qsched3``) and the head path +35.0 ps (``u_qsched0``), where routing-13 read +1.6 ps on the grant path and +12.0 ps on the candidate path. The scan and four-state simulations, clock report, tree shifts, target check, hand-off and BIST on this top's netlist were not run.
+The worst flat paths are inside the partitions, at the margin they keep (tm_qsched +10.0 ps alone). Of the paths across a partition's edge, the candidate path reads +38.1 ps at worst (``u_qsched3``) and the head path +35.0 ps (``u_qsched0``), where routing-13 read +1.6 ps on the grant path and +12.0 ps on the candidate path.
+
+The project's other checks were then run on the trial's build (routing-16's partitions and the trial top). The floorplan and scan check of the top, the scan shift and capture simulation of every level (longest chain 316), the four-state simulation, the target check (SLVT 9.2% of the slice, drops 1.39% at worst summed over the levels), the hand-off (34 views) and BIST on the routed netlists with SDF delays at SS (pass and fault runs) pass. The tree shifts were not run. The clock report fails on the buffer manager:
+
+.. code-block:: text
+
+   clock_report: tm_bufmgr ss 3758 sinks (72 observation flops unclocked in func, 48 scan lockup latches left out as test-only), insertion min 298.1 max 355.3 mean 326.8 ps, skew 57.2 ps
+   clock_report: FAIL tm_bufmgr ss insertion 355.3 ps, limit 350 ps
+
+Routing-15's buffer manager read 329.0 ps at most and 51.0 ps of skew on the same report. Before its gated-tree balance, routing-16's buffer manager tree already reached 351.4 ps at its latest sink (321.9 ps in routing-15), and the balance then lifted the other branches toward it with 242 delay buffers (113 in routing-15). In the routed tree the latest pin is the read clock of bank 0's link macro 3. Since a clean build repeats routing-16's buffer manager exactly, the next full run would fail this check too unless that branch is found and mended first. It is not yet understood why that branch came out 30 ps later.
 
 Views against flat timing on this top (``scripts/flow/view_flat.sh``), before the load repair:
 
