@@ -10,7 +10,7 @@ The picture is the routed slice of run routing-13, drawn by `make pictures` with
 
 - **Signed off in run routing-13**, `make signoff` from a clean clone of commit 8a4a0bc: SIGNOFF PASS at tm_qsched, tm_bufmgr and tm_slice, and every own check passes. signoff/pending is empty. The table below comes from that run (runs/routing-13.rst).
 - **Release 1.0** is commit fe1c333 (run routing-6), which went out with the slice not signed off. **Release 1.1 is not built yet.**
-- **Open**: the flow after 8a4a0bc has not been through a complete run. It budgets each partition's input transition and output load, writes the partitions' views with the derates that the model writer leaves out, with input checks as tables over the delivered transition and with early output arcs, gives the top 35% on `grant_*` and the buffer manager 48% inside on `alloc_*`, holds the port selector at the middle of the band, and mends the top's clock balance and other lookups that missed bus-bracket names. Rewritten from routing-15's partitions, the views agree with flat timing within 10 ps at every partition pin for setup and hold at SS and FF, except the schedulers' `bist_fail` setup and the `link_read_*` setup (runs/views-1.rst to views-3.rst). Run routing-15 failed the top's sign-off on `alloc_ready` and output loads, and the release attempt routing-16 (commit e165da5) passed both partitions' sign-off and stopped in the top's tree stage at the repair's buffer cap. Both are fixed: a top built by the present flow on routing-16's partitions gives SIGNOFF PASS and passes flat timing (setup +10.2 ps, hold +10.3 ps), but as a trial outside a clean run (runs/routing-16.rst). On that build the project's clock report fails on the buffer manager (insertion 355.3 ps at SS against the plan's 350 ps), and every other own check passes. Release 1.1 needs that tree mended and one clean `make signoff` of the present flow.
+- **Open**: the flow after 8a4a0bc has not been through a complete run. It budgets each partition's input transition and output load, writes the partitions' views with the derates that the model writer leaves out, with input checks as tables over the delivered transition and with early output arcs, gives the top 35% on `grant_*` and the buffer manager 48% inside on `alloc_*`, holds the port selector at the middle of the band, and mends the top's clock balance and other lookups that missed bus-bracket names. Rewritten from routing-15's partitions, the views agree with flat timing within 10 ps at every partition pin for setup and hold at SS and FF, except the schedulers' `bist_fail` setup and the `link_read_*` setup (runs/views-1.rst to views-3.rst). Run routing-15 failed the top's sign-off on `alloc_ready` and output loads, and the release attempt routing-16 (commit e165da5) passed both partitions' sign-off and stopped in the top's tree stage at the repair's buffer cap. Both are fixed: a top built by the present flow on routing-16's partitions gives SIGNOFF PASS and passes flat timing (setup +10.2 ps, hold +10.3 ps), but as a trial outside a clean run (runs/routing-16.rst). On that build the project's clock report fails on the buffer manager (insertion 355.3 ps at SS against the plan's 350 ps), the tree shifts were not run, and the other own checks pass. Release 1.1 needs that tree mended and one clean `make signoff` of the present flow.
 - The RTL is frozen at commit b7831d6 (doc/plan.rst, RTL freeze). The bench gained tests after routing-13 that catch three more of the buffer manager's mutants (runs/mutants-1.rst).
 
 | Target | Limit | Measured | Run |
