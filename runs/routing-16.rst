@@ -67,7 +67,7 @@ The project's other checks were then run on the trial's build (routing-16's part
    clock_report: tm_bufmgr ss 3758 sinks (72 observation flops unclocked in func, 48 scan lockup latches left out as test-only), insertion min 298.1 max 355.3 mean 326.8 ps, skew 57.2 ps
    clock_report: FAIL tm_bufmgr ss insertion 355.3 ps, limit 350 ps
 
-Routing-15's buffer manager read 329.0 ps at most and 51.0 ps of skew on the same report. Before its gated-tree balance, routing-16's buffer manager tree already reached 351.4 ps at its latest sink (321.9 ps in routing-15), and the balance then lifted the other branches toward it with 242 delay buffers (113 in routing-15). In the routed tree the latest pin is the read clock of bank 0's link macro 3. Since a clean build repeats routing-16's buffer manager exactly, the next full run would fail this check too unless that branch is found and mended first. It is not yet understood why that branch came out 30 ps later.
+Routing-15's buffer manager read 329.0 ps at most and 51.0 ps of skew on the same report. Before its gated-tree balance, routing-16's buffer manager tree already reached 351.4 ps at its latest sink (321.9 ps in routing-15), and the balance then lifted the other branches toward it with 242 delay buffers (113 in routing-15). In the routed tree the latest pin is the read clock of bank 0's link macro 3. Since a clean build repeats routing-16's buffer manager exactly, the next full run would fail this check too unless that branch is found and mended first. The tree stage was repeated on routing-16's placed buffer manager with the balance stopped before it adds buffers. The latest points are the two branches of ``clknet_macro_11`` (351.4 ps), the register-file buffer of bank 1's link macro 3, ahead of two read gates in bank 1 (348.7 and 347.6 ps) and the next register-file buffer (333.3 ps). At the placement estimate that macro's write clock runs from the root through ``clkbuf_1_0__f_clk`` (53.4 fF, 44.5 ps slew), two delay buffers that the tree builder's latency balancing put in (``delaybuf_10_clk`` 54.2 ps and ``delaybuf_6_clk`` 24.9 ps) and the register-file buffer's own two-level tree, whose last buffer stands 33 um north of the macro. Why that branch came out later than in routing-15 was not found.
 
 Views against flat timing on this top (``scripts/flow/view_flat.sh``), before the load repair:
 
