@@ -503,7 +503,7 @@ Where requests meet
    * - ``alloc_ready`` low
      - The offered pointer holds. No pointer is lost.
    * - ``deq_ready`` low
-     - The output holds its cell. Once nine cells are granted and not transferred, grants stop and queues keep their cells. No pointer is freed until its transfer.
+     - The output holds its cell. Grants stop with eight or nine cells granted and not transferred, and queues keep their cells. No pointer is freed until its transfer.
    * - ``cfg_out_ready`` low
      - The response holds, and no further request is accepted.
    * - A single-bit error in a link entry
