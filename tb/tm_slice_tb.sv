@@ -1656,7 +1656,107 @@ module tm_slice_tb;
     if (marked_cells < 200) fail($sformatf("admission: only %0d cells marked after queues of several hundred cells drained", marked_cells));
     for (int port = 1; port < PORTS; port++) check_register(scheduler(port), queue_address(1, port + 2));
     mark_around_threshold();
+    first_admit_while_draining();
+    first_drop_while_draining();
     finish_run();
+  endtask
+
+  // Queue 7 of port 2 starts deeper than its share, and FREE_COUNT rises
+  // as three ports drain while single cells arrive for it every few cycles.
+  // The allocation stream is off, so only dequeues and returned drops move
+  // FREE_COUNT, and an admission that reads it more than 8 cycles after a
+  // first cell admits a packet that the model drops.
+  task automatic first_admit_while_draining();
+    int slot;
+    int dropped;
+    slot = 2 * QUEUE_STRIDE + 7;
+    for (int port = 0; port < PORTS; port++) block_port(port);
+
+    // fill queue 7 of port 2, then four queues of ports 0, 1 and 3
+    pool_limit = 4;
+    alloc_enable = 1'b1;
+    for (int index = 0; index < 1200; index++) send_packet(2, 7, 1, 64, 0);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < 4 && port != 2; queue++) begin
+        for (int number = 0; number < 170; number++) send_packet(port, queue, 1, 64, 0);
+      end
+    end
+    wait_directed(12000);
+    wait_cycles(64);
+
+    // a pool of pointers for the cells to come, then no more allocations
+    pool_limit = 4 + 200;
+    for (int waited = 0; waited < 1000 && pool.size() < pool_limit; waited++) wait_cycles(1);
+    alloc_enable = 1'b0;
+    wait_cycles(32);
+    dropped = reference.dropped_certain[slot];
+    $display("bench: port 2 queue 7 holds %0d cells, %0d cells queued in all, %0d pointers in the pool", reference.queue_list[slot].size(), reference.total_backlog(), pool.size());
+
+    // drain three ports while cells arrive for the deep queue
+    unblock_port(0);
+    unblock_port(1);
+    unblock_port(3);
+    for (int index = 0; index < 200; index++) send_packet(2, 7, 1, 64, 3);
+    wait_directed(4000);
+    wait_cycles(64);
+
+    // the undecided packets are told apart by the dequeue stream
+    alloc_enable = 1'b1;
+    pool_limit = 4;
+    unblock_port(2);
+    drain(20000);
+    dropped = reference.dropped_certain[slot] - dropped;
+    $display("bench: of 200 cells for port 2 queue 7 sent while FREE_COUNT rose, %0d were dropped", dropped);
+    if (dropped == 0 || dropped == 200) fail($sformatf("admission: %0d of 200 cells dropped while FREE_COUNT rose, so the decision never turned", dropped));
+    check_register(scheduler(2), queue_address(1, 7));
+  endtask
+
+  // Queue 9 of port 2 starts a little below its share, and cells arrive for
+  // it every cycle while two ports drain, so its depth gains on FREE_COUNT
+  // until packets are dropped. No pointer is allocated and none is dropped
+  // before that, and an admission that reads FREE_COUNT more than 8 cycles
+  // before a first cell drops a packet that the model admits.
+  task automatic first_drop_while_draining();
+    int slot;
+    int dropped;
+    int free_cells;
+    slot = 2 * QUEUE_STRIDE + 9;
+    for (int port = 0; port < PORTS; port++) block_port(port);
+
+    // queue 9 of port 2 to 23 cells below its share once the pool is taken
+    pool_limit = 4;
+    alloc_enable = 1'b1;
+    for (int index = 0; index < 1330; index++) send_packet(2, 9, 1, 64, 0);
+    for (int port = 0; port < 2; port++) begin
+      for (int queue = 0; queue < 4; queue++) begin
+        for (int number = 0; number < 150; number++) send_packet(port, queue, 1, 64, 0);
+      end
+    end
+    wait_directed(12000);
+    wait_cycles(64);
+    pool_limit = 4 + 200;
+    for (int waited = 0; waited < 1000 && pool.size() < pool_limit; waited++) wait_cycles(1);
+    alloc_enable = 1'b0;
+    wait_cycles(32);
+    dropped = reference.dropped_certain[slot];
+    free_cells = CELLS - reference.total_backlog() - pool.size();
+    $display("bench: port 2 queue 9 holds %0d cells, %0d cells free, %0d pointers in the pool", reference.queue_list[slot].size(), free_cells, pool.size());
+
+    // drain two ports while a cell arrives for queue 9 every cycle
+    unblock_port(0);
+    unblock_port(1);
+    for (int index = 0; index < 200; index++) send_packet(2, 9, 1, 64, 0);
+    wait_directed(4000);
+    wait_cycles(64);
+    alloc_enable = 1'b1;
+    pool_limit = 4;
+    unblock_port(2);
+    unblock_port(3);
+    drain(20000);
+    dropped = reference.dropped_certain[slot] - dropped;
+    $display("bench: of 200 cells for port 2 queue 9 sent back to back while FREE_COUNT rose, %0d were dropped", dropped);
+    if (dropped == 0 || dropped == 200) fail($sformatf("admission: %0d of 200 cells dropped as the depth gained on FREE_COUNT, so the decision never turned", dropped));
+    check_register(scheduler(2), queue_address(1, 9));
   endtask
 
   // Queues of port 1 filled to depths on both sides of a threshold of 130.

@@ -435,8 +435,8 @@ package tm_reference_pkg;
       end else if (stopped[slot]) begin
         decision = ADMISSION_MAYBE;
       end else begin
-        free_low = CELLS - history(allocation_history, now_index()) + history(dequeue_history, start - FREE_COUNT_LAG) + certain_drops_until(start - FREE_COUNT_LAG - DROP_FREE_LAG);
-        free_high = CELLS - history(allocation_history, start - FREE_COUNT_LAG) + history(dequeue_history, now_index()) + possible_drop_total - packet.cells_seen;
+        free_low = CELLS - history(allocation_history, start + FREE_COUNT_LAG) + history(dequeue_history, start - FREE_COUNT_LAG) + certain_drops_until(start - FREE_COUNT_LAG - DROP_FREE_LAG);
+        free_high = CELLS - history(allocation_history, start - FREE_COUNT_LAG) + history(dequeue_history, start + FREE_COUNT_LAG) + possible_drop_total - packet.cells_seen;
         if (free_high > CELLS) free_high = CELLS;
         depth_high = packet.possible_ahead;
         depth_low = packet.certain_ahead - (dequeued[slot] - packet.dequeued_before) - granted_slack(port);
