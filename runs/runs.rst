@@ -636,5 +636,32 @@ Every run of the flow that decided something, oldest first. Timing is setup at S
      - 0
      - 0
      - 1,788.7 cells, partitions
+   * - routing-18
+     - tm_qsched
+     - GDS, sign-off, release
+     - 13.6
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 4,177.3 cells
+   * - routing-18
+     - tm_bufmgr
+     - GDS, sign-off, release
+     - 17.6
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 3,828.8 cells
+   * - routing-18
+     - tm_slice
+     - GDS, sign-off, release
+     - 39.0
+     - 0
+     - 27.5
+     - 0
+     - 0
+     - 1,788.7 cells, partitions
 
 The worst top-level path of placement 2 runs from the last flop of a top scan chain in the band to the ``scan_out_top[1]`` pin on the north edge, timed in func mode against the 40% output budget, with an unbuffered wire of 567 ps. Every functional path of the top meets timing. The fast corner shows -4.3 ps setup on the same kind of path.
