@@ -11,7 +11,7 @@ The picture is the routed slice of run routing-18, drawn by `make pictures` with
 - **Signed off in run routing-18**, `make signoff` from a clean clone of commit 392854f with an empty build folder, in one pass of 3 h 41 min (runs/routing-18.rst). SIGNOFF PASS at tm_qsched, tm_bufmgr and tm_slice, also under `signoff run --release` at every level, and every own check of `make signoff` passes (floorplan and scan targets, scan shift and capture, four-state, flat timing in four modes, clock trees and their shifts, drop budget and SLVT share, hand-off, BIST on the routed netlists, views against flat timing). signoff/pending is empty. The sign-off is an estimate, because both register-file models of the platform are characterised at the typical corner only (tt, 0.7 V, 25 C), and the constraints derate their delays by 1.10 late and 0.90 early (plan, Timing targets). The rows marked (estimate) rest on the same model. The table below comes from that run, whose netlists and parasitics are identical to those of run routing-17.
 - **RTL**: the scheduler mends of commit d935413 changed the frozen RTL, as listed in the plan (RTL freeze). Finish tags are 18 bits with a lagging flag, a queue that becomes backlogged keeps its own finish tag, and the top reserves the cells still to come of open packets for admission. Each mend has a bench run that fails on the earlier RTL (fair_share, locked_drain).
 - **Releases**: release 1.1 is commit 392854f (run routing-18), signed off, with the hand-off manifest in runs/release-1.1-manifest.rst. Release 1.0 is commit fe1c333 (run routing-6), which went out with the slice not signed off.
-- **Open and known weaknesses**: the scheduler's mutant draw leaves survivors 9 and 27, which were judged unobservable at the ports by reading the RTL, not by proof (runs/mutants-2.rst). After a free-list slot is discarded for an uncorrectable error, FREE_COUNT still counts its pointer, and admission's reservation can fall short by that many (interface specification, Admission). The reservation is right only while every packet has exactly the cells that its first cell announces (integration notes, Enqueue). The admission run catches a decision that reads FREE_COUNT about 10 cycles outside the specification's window of 8 cycles, but not a count 8 cycles older than the design's, which lies only a few cycles outside it (runs/admission-1.rst). The scheduler starts at 51.3% utilization against the 54% that sized its outline, because the mends made it smaller and the outline was kept. The partitions' views agree with flat timing within 10 ps at every output and, for setup at SS, at 713 of 729 inputs; the other 16 (the buffer manager's `link_read_*` and the schedulers' `bist_mode`) read 36 to 247 ps pessimistic, because the flow's constraints leave `test_mode` free there (runs/views-3.rst). A timer that keeps only the early arc of an output would read its setup optimistic (integration notes).
+- **Open and known weaknesses**: the scheduler's mutant draw leaves survivors 9 and 27, which were judged unobservable at the ports by reading the RTL, not by proof (runs/mutants-2.rst). The slice's draw leaves survivor 108, a queue's first cell after reset about 7 cycles late, inside the bench's 30-cycle bound (same record), and the buffer manager's leaves survivor 109, a counter's saturation that a bench cannot reach (runs/mutants-1.rst). After a free-list slot is discarded for an uncorrectable error, FREE_COUNT still counts its pointer, and admission's reservation can fall short by that many (interface specification, Admission). The reservation is right only while every packet has exactly the cells that its first cell announces (integration notes, Enqueue). The admission run catches a decision that reads FREE_COUNT about 10 cycles outside the specification's window of 8 cycles, but not a count 8 cycles older than the design's, which lies only a few cycles outside it (runs/admission-1.rst). The scheduler starts at 51.3% utilization against the 54% that sized its outline, because the mends made it smaller and the outline was kept. The partitions' views agree with flat timing within 10 ps at every output and, for setup at SS, at 713 of 729 inputs; the other 16 (the buffer manager's `link_read_*` and the schedulers' `bist_mode`) read 36 to 247 ps pessimistic, because the flow's constraints leave `test_mode` free there (runs/views-3.rst). A timer that keeps only the early arc of an output would read its setup optimistic (integration notes).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
